@@ -1,0 +1,228 @@
+============================
+Gwalior-SCU design review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it, and reviewed a second time after the first fixes. The findings are listed
+in the table below with their failing case, severity, fix and the test or run
+that covers them. Tests are runs of the top-level testbench ``tb/scu_tb.sv``
+selected by plusarg, and section numbers refer to the specification unless
+the interface specification is named. A run marked planned does not exist
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 32 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-O1
+     - With n = 20, lane 0 holds lane-local rows 0 and 65,536. Their round-1
+       pair groups differ in the high part of the pair index only. A flush
+       that waits for a change of the middle part never runs, so both groups
+       are scaled by the second group's high factor.
+     - serious
+     - Any change above the low part flushes, from the inner to the middle
+       and then to the outer sums, with the factor of the block being closed
+       (section 4.4).
+     - test=weights (these rows, and random rows whose high part changes
+       alone), test=random with seeds 1 and 2, test=review
+   * - DR-O2
+     - A heap over eight middle variables needs 511 entries in a 256-entry
+       macro. Rewriting it level by level through one port costs about 765
+       cycles, which cannot overlap the single-group rounds 9 to 16.
+     - serious
+     - Variable 1 needs no weight, so variables 2 to 17 are split 7, 7 and 2,
+       with the lane factor in the high table. Every heap fits in 255 entries,
+       and the tables are read-only during rounds (sections 4.1 to 4.3).
+     - test=weights (n = 20, every heap level of all three tables, rounds 9
+       to 17), test=workload
+   * - DR-O3
+     - A lane with 128 rows at lane-local multiples of 512 starts a new middle
+       block at every pair group. The two extra extension products take a
+       group to 14 cycles in round 1 and 27 later, not 8 and 21, and the dense
+       workload never shows it.
+     - serious
+     - ``scu_ext_mul`` schedules the flush products. The cost per pair group
+       is stated for clustered and spread rows, with the schedule of a spread
+       segment (sections 5.1 and 5.3).
+     - test=spread (``FIGURE spread_lane_cycles`` against section 5.3)
+   * - DR-O4
+     - After r_n the transcript needs A(r), B(r) and C(r) to close the check,
+       but the evaluation stream ended with the last round's sums.
+     - serious
+     - The finisher binds after r_n and sends (A(r), B(r)) and (C(r), 0), the
+       second beat with tlast (section 3.4, interface specification section
+       3.1).
+     - every run checks the final beats against the model, in particular
+       test=workload and test=random with seeds 1 and 2
+   * - DR-O5
+     - A lane filled in one segment and empty in the next sends entry 0 of a
+       bank that still holds the old values. A sequencer driven by list
+       entries may never report its sums, and the reducer then stalls.
+     - serious
+     - Lanes report a list count. An empty lane sends zero sums in every round,
+       zero bound values and its last weight (section 3.5, interface
+       specification section 6.3).
+     - test=back_to_back (a full segment, then one with empty lanes),
+       test=stalls
+   * - DR-L1
+     - With a synchronously reset ready register, core_rst_n falling between
+       two edges leaves ``in_a_tready`` high for three more edges. The
+       upstream sees beats taken that the reset then clears.
+       ``tr_chal_tready`` and ``tr_eval_tvalid`` fail in the same way.
+     - serious
+     - First fixed by asynchronous assertion of the reset synchronizers, whose
+       output gated every ready and valid output. That fix was replaced by
+       clocked assertion (R2-2). The case is now covered by the specified
+       behaviour: a beat accepted before the reset takes effect at the second
+       clock edge is lost with the reset, and no port accepts a transfer while
+       the logic behind it is in reset (section 7.2, interface specification
+       section 5).
+     - test=reset_handshake (reset in each cycle of a transfer on every
+       interface)
+   * - DR-L2
+     - A ring reset in round 7 shows the core idle, so software can start a
+       busy core. A core reset leaves the ring showing busy for good, and a
+       start written during a core reset is accepted. After a core reset the
+       merger reads the rest of the old segment as a header.
+     - serious
+     - Each domain's reset state crosses to the other. Writes of SEGMENT and
+       CONTROL are refused during a core reset. Status crosses as a level and
+       is resent after either reset. After a ring reset STATUS shows busy,
+       and a start is refused, until it has arrived. The merger skips each stream
+       to the matching header (section 7.4, interface specification sections
+       2.2 and 4.3).
+     - test=reset_alone (each reset alone in mid-segment, an access in the
+       first cycle after each), test=reset_min (minimum lengths, alone and
+       together, in each cycle of a ring transfer)
+   * - DR-L3
+     - A duplicate or out-of-order row, row 1,280 with n = 10, a 257th row in
+       one lane, or n = 22 passes unchecked and gives wrong sums.
+     - serious
+     - The merger checks order, range, beat kind, lane capacity and n, sets
+       the error status and cause, drains every stream to its tlast and sends
+       no sums (interface specification section 2.5).
+     - test=bad_input (one case for each cause)
+   * - DR-L4
+     - Asynchronous-reset flops have no scan twin and would hold the reset in
+       capture. Registers behind a closed gate miss the reset. ``scan_en`` on
+       the gates' test enable leaves gated registers untimed in shift.
+       Stitching by location mixes ring_clk and core_clk flops in one chain.
+     - serious
+     - The reset synchronizers are bypassed by test_mode and stay off the
+       chains. The reset is part of every gate's enable. ``scan_en`` is left
+       free in the flow and set by case analysis at sign-off. Each chain holds
+       one clock domain (sections 7.2 and 8).
+     - scan shift simulation (planned), shift and capture timing in the
+       sign-off runs (planned), test=reset_min (gated registers reset from a
+       random start state)
+   * - DR-L5
+     - A register slice in the south middle channel breaks the plain
+       channels. Its flops would sit 176 um from the nearest clock leaf, far
+       over the clock slew limit, and about 390 flops would overrun the chain
+       lengths and the leaf capacity.
+     - serious
+     - The new ingest pins sit at the west end of the south edge, and their
+       wires run on M7 over the south-west lane to the merger's skid
+       registers. Any slice goes into a region reserved at the spine's west
+       end, whose spare scan flops are already on the tree and the chains and
+       are counted (section 12).
+     - ECO sign-off run (planned), with its frozen table and the counts of
+       changed cells and chain lengths
+   * - DR-B1
+     - With all pins on one 84 um M4 edge, upright macros along three sides
+       offer about 467 um of inner edge against 840 um of pin edge, so some
+       macros face the blocked backs of others.
+     - serious
+     - All macros stand upright, the banks face to face across 8 to 10 um
+       channels, four pairs fill an 84 um band away from the spine, and the
+       high weight table and row banks stand at the ends of the spine side
+       (section 9.2).
+     - runs/ lane placement record (planned), lane global route (planned)
+       with its congestion map
+   * - DR-B2
+     - A lane's 1,326 SRAM inputs, at a 50 ps hold requirement and about five
+       buffers each, add about 6,600 cells a lane outside the cell budget.
+     - serious
+     - The SRAM clock pins hang on the register tree, the input registers
+       stand at the pin edge, and the synthesized count is reported apart
+       from tree and hold buffers (sections 9.5 and 11.4).
+     - lane global route (planned), reporting hold buffers on SRAM inputs
+   * - DR-B3
+     - The stated occupancy of 85% was 11,384 / 14,000, which is 81%. The
+       schedule alone takes 3 × 3,880 = 11,640, which leaves 46 cycles a round
+       for 17 serial turnarounds, and the transcript latency was not stated.
+     - serious
+     - The goal is derived as 3 × (3,880 + 17 × 45), and lane_cycles leaves
+       out the cycles in which a round is outstanding (section 5.2).
+     - test=workload (``FIGURE lane_cycles``, ``FIGURE lane_multipliers``)
+   * - DR-B4
+     - Bound values and last weights of eight lanes sent in parallel need
+       8 × 496 = 3,968 wires, against about 2,500 east-west tracks in the
+       spine.
+     - serious
+     - They travel as beats on the 248-bit lane bus and down the reducer
+       chain (section 6.4, interface specification section 6.3).
+     - top global route (planned), without overflow
+   * - DR-B5
+     - The far lanes' sums take exactly seven register steps, so each reducer
+       node's two modular additions and about 200 um of wire must fit in
+       about 890 ps.
+     - noted, not a fault
+     - None needed. The budget closes without margin and remains a risk
+       (section 11.3).
+     - top global route (planned), reducer chain timing at SS
+   * - DR-B6
+     - The example lane outline gave 54% utilization, not 52%.
+     - minor
+     - The example is 182 × 183 um a lane and 844 × 422 um for the block
+       (sections 9.1 and 9.3).
+     - runs/ lane placement record (planned), outline and utilization
+   * - DR-B7
+     - ECO spare flops can push a chain past 1,000 flops.
+     - minor
+     - Chain lengths count the spares (section 8).
+     - scan shift simulation (planned), with the chain lengths
+   * - R2-1
+     - Stream resynchronisation after core reset. A core reset in mid-ingest
+       leaves every upstream part way through the old segment. After the next
+       start the merger reads the old tails as the new segment, and the three
+       streams fall out of step.
+     - serious
+     - Headers carry a segment number and SEGMENT holds the expected one.
+       After each start the merger skips every stream to the matching header
+       (interface specification section 2.2).
+     - test=reset_alone, test=review
+   * - R2-2
+     - Asynchronous reset assertion at the ports. A synchronizer that asserts
+       between edges drops a ready or valid output in mid-cycle, so a
+       neighbour can sample a glitch or a half-completed handshake.
+     - serious
+     - Assertion and release are both clocked, and the reset takes effect at
+       the second rising edge that samples the pin low (section 7.2).
+     - test=reset_handshake, test=reset_min
+   * - R2-3
+     - Stale challenge after core reset. A challenge of the old segment that
+       reaches the port after a core reset either blocks the port or is taken
+       as r_1 of the next segment.
+     - serious
+     - Challenges accepted while no round is outstanding are discarded, and
+       the transcript session must be aborted before the first start after a
+       core reset (interface specification section 3.2).
+     - test=review, test=reset_alone
+   * - R2-4
+     - Status read just after start. A STATUS read right after a start is
+       answered before the core's status crosses back, and shows done from
+       the previous segment, so software takes the new segment as finished.
+     - serious
+     - When the ring accepts a start it shows busy with done and error
+       cleared, until the core echoes that start or a reset cancels it
+       (interface specification section 4.4).
+     - test=review, test=back_to_back

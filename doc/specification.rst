@@ -1,0 +1,815 @@
+==========================
+Gwalior-SCU specification
+==========================
+
+1. Design
+=========
+
+Gwalior-SCU is the sparse R1CS sumcheck unit of the proof accelerator, which
+carries 16 of them. For one proof segment a unit proves that the sum over the
+segment's row space of eq(tau, x)·(A(x)·B(x) − C(x)) is the value that the
+transcript expects, where A, B and C are the rows of Az, Bz and Cz. It takes
+the three tables as sparse row streams, runs one sumcheck round for each row
+variable, sends two sums a round to the transcript, binds each returned
+challenge into the tables and finally sends A(r), B(r) and C(r).
+
+The unit is built in ASAP7 at 1.0 GHz as eight hardened lane partitions
+(``scu_lane``, instances ``u_lane0`` to ``u_lane7``) and the top level
+``scu_top``. A lane holds up to 256 rows of its eighth of the row space and
+runs the rounds over them. The top merges and steers the input, adds the
+lanes' round sums, broadcasts the challenges, runs the last three rounds
+across the lanes and holds the register ring. The planned size is
+8 × 27,000 + 14,000 = 230,000 cells and 8 × 11 = 88 SRAM macros. The cell
+counts are estimates and are replaced by the figures of the first synthesis.
+
+A segment has a row space of 2^n rows, with n from 4 to 20 set over the
+register ring. The row index has n bits. Its top three bits select the lane,
+and the remaining m = n − 3 bits are the lane-local row. Rounds bind the least
+significant remaining variable first. The lanes run rounds 1 to m, and the
+finisher in the top runs rounds m + 1 to n, whose variables are the three lane
+bits.
+
+What is seen at the ports and registers is specified in the interface
+specification. The findings of the design review and the tests that cover
+them are listed in the design review table.
+
+2. Field encodings
+==================
+
+2.1 Base field
+--------------
+
+Values of A, B and C are elements of M31, the field of p = 2^31 − 1. A base
+value is 31 bits wide and canonical, in [0, p − 1]. A 31-bit input field equal
+to p (0x7FFF_FFFF) is taken as 0 where it enters the unit: row values and
+weight limbs in the ingest merger, and challenge limbs at the challenge port.
+Every value that the unit emits is canonical.
+
+2.2 Extension field
+-------------------
+
+Weights, challenges, bound values and round sums are elements of QM31, the
+degree-4 extension, built as a tower::
+
+    CM31 = M31[i] / (i^2 + 1)
+    QM31 = CM31[u] / (u^2 − (2 + i))
+    element = (l0 + l1·i) + (l2 + l3·i)·u
+
+A CM31 product takes three base products (Karatsuba). A QM31 product
+(x + y·u)·(z + w·u) takes the three CM31 products x·z, y·w and (x + y)·(z + w),
+since the factor 2 + i in y·w·(2 + i) costs additions only. The base products
+of each kind of product are given in the table below.
+
+=========================  =============
+Product                    Base products
+=========================  =============
+base × base                1
+base × extension           4
+extension × extension      9
+=========================  =============
+
+2.3 Packing
+-----------
+
+An extension value occupies 124 bits, limb k at bits [31k + 30 : 31k], as the
+following table shows. A base value in an extension word is limb 0, with
+limbs 1 to 3 zero.
+
+=====  ==========
+Limb   Bits
+=====  ==========
+l0     [30:0]
+l1     [61:31]
+l2     [92:62]
+l3     [123:93]
+=====  ==========
+
+3. Round arithmetic
+===================
+
+3.1 Lists and pair groups
+-------------------------
+
+A lane keeps its rows as a list of entries in ascending order of lane-local
+row, each entry holding the row index and the values of A, B and C. A row that
+is missing from one of the three input streams has the value 0 in that table.
+Round j pairs the entries with rows 2i and 2i + 1 into pair group i. In the
+formulas below, V0 and V1 stand for the values of table V in rows 2i and
+2i + 1 of the current list.
+
+3.2 Round sums
+--------------
+
+Each round gives two sums over the pair groups of the lane::
+
+    g(0, i) = A0·B0 − C0
+    g(2, i) = (2·A1 − A0)·(2·B1 − B0) − (2·C1 − C0)
+    s_j(0)  = sum over i of w_j(i)·g(0, i)
+    s_j(2)  = sum over i of w_j(i)·g(2, i)
+
+The weight is w_j(i) = eq(tau_{j+1..n}, (i, lane)), with eq(t, 0) = 1 − t and
+eq(t, 1) = t. Bit b of i is variable j + 1 + b, and lane bits 0, 1 and 2 are
+variables n − 2, n − 1 and n. The factor eq(tau_j, X) of the current variable
+and the product of the factors of the earlier rounds are left out of the
+weights (Gruen's split). The unit therefore never holds tau, and variable 1
+never appears in a weight. The transcript side restores the left-out factors
+and recovers s_j(1) from the previous claim.
+
+The reducer adds the eight lanes' sums (section 6.4), and the unit sends
+s_j(0) and s_j(2) for every round j from 1 to n.
+
+3.3 Binding
+-----------
+
+After challenge r_j is returned, the binder writes, for every pair group i and
+every table V of A, B and C::
+
+    V_{j+1}(i) = V0 + r_j·(V1 − V0)
+
+The result is written into the other bank as the entry with row index i, in
+the same ascending order. The list count after round j is the number of pair
+groups of round j.
+
+3.4 Finisher rounds and final values
+------------------------------------
+
+After round m a lane holds at most one entry, with row index 0. Its bound
+values A, B and C (all zero for an empty lane) and its last weight (section
+4.2) go to the finisher. The finisher treats the eight lanes as a list indexed
+by lane number and runs rounds m + 1 to n with the formulas of sections 3.2
+and 3.3. Round m + 1 pairs lanes 2k and 2k + 1 for k from 0 to 3, round m + 2
+pairs the four results, and round n pairs the last two. Its weights are given
+in section 4.5. After r_n the finisher binds once more, and the two values of
+the last pair give A(r), B(r) and C(r).
+
+3.5 Missing partners and empty lanes
+------------------------------------
+
+A missing partner counts as zero in both evaluation and binding, so a lone
+row 2i binds to (1 − r_j)·V0 and a lone row 2i + 1 binds to r_j·V1.
+
+A lane with no rows takes part in every round. It reports a list count of
+zero, sends zero sums in each of rounds 1 to m, waits for each challenge like
+the other lanes, and then sends zero bound values together with its last
+weight, which the finisher's weights need. Every walk over a bank is bounded
+by the list count, so values left in a bank by an earlier segment are never
+read.
+
+4. Equality weights
+===================
+
+4.1 Weight split
+----------------
+
+The weighted lane variables are 2 to m, sixteen at most. They are split into
+three tables per lane as listed below. The lane factor is
+eq(tau_{n−2}, lane[0])·eq(tau_{n−1}, lane[1])·eq(tau_n, lane[2]).
+
+======  ====  ==========  ======  =====================
+Table   Code  Variables   Levels  Extra factor
+======  ====  ==========  ======  =====================
+low     0     2 to 8      0 to 7  none
+middle  1     9 to 15     0 to 7  none
+high    2     16 and 17   0 to 2  lane factor
+======  ====  ==========  ======  =====================
+
+The low and middle tables are equal in every lane and in every unit of the
+accelerator, so they are computed outside the unit and loaded as weight beats
+at the head of each segment's ingest streams. The high table differs from lane
+to lane. All three tables are read-only during the rounds.
+
+4.2 Heap layout
+---------------
+
+Each table is a heap of levels. For a table whose variables run from lo to hi,
+the entry of level L with index q is::
+
+    w(L, q) = F · product over v from lo + L to min(hi, m) of eq(tau_v, bit (v − lo − L) of q)
+
+F is the lane factor for the high table and 1 otherwise, and an empty product
+is 1. The last level of the low and middle tables (address 254) is therefore
+1, and high-table entry 6 is the lane factor alone. That entry is the lane's
+last weight. The base address and the size of each level are given in the
+table below, where the low and middle base is 256 − 2^(8 − L).
+
+=======  =================  ===============  ==========  ============
+Level L  Low, middle base   Entries          High base   Entries
+=======  =================  ===============  ==========  ============
+0        0                  128              0           4
+1        128                64               4           2
+2        192                32               6           1
+3        224                16
+4        240                8
+5        248                4
+6        252                2
+7        254                1
+=======  =================  ===============  ==========  ============
+
+Address 255 of the low and middle tables and addresses 7 and above of the high
+table are not part of any level. Each level is the pair sum of the one above
+it, w(L + 1, q) = w(L, 2q) + w(L, 2q + 1), but the unit neither computes nor
+checks this. Every entry that a segment reads must be sent. Entries whose
+index has a bit at or above position min(hi, m) − lo − L + 1 are never read
+and need not be sent.
+
+4.3 Addressing per round
+------------------------
+
+In round j the pair index i is split, from its least significant bit, into a
+low part, a middle part and a high part::
+
+    L_low  = min(j − 1, 7)             b_low  = 7 − L_low
+    L_mid  = min(max(j − 8, 0), 7)     b_mid  = 7 − L_mid
+    L_high = min(max(j − 15, 0), 2)    b_high = 2 − L_high
+
+    q_low  = i mod 2^b_low
+    q_mid  = (i >> b_low) mod 2^b_mid
+    q_high = (i >> (b_low + b_mid)) mod 2^b_high
+
+Each table is read at the base of its level plus its part. A part of zero bits
+is 0. When m is below 17 the upper bits of i are zero. The weight of the pair
+group is w_j(i) = w_low · w_mid · w_high. The levels and part widths per round
+are listed in the table below.
+
+==========  ===============  ===============  ===============
+Round j     Low L, bits      Middle L, bits   High L, bits
+==========  ===============  ===============  ===============
+1 to 8      j − 1, 8 − j     0, 7             0, 2
+9 to 15     7, 0             j − 8, 15 − j    0, 2
+16          7, 0             7, 0             1, 1
+17          7, 0             7, 0             2, 0
+==========  ===============  ===============  ===============
+
+4.4 Nested accumulation
+-----------------------
+
+The evaluator applies the three factors by nested accumulation, so that in
+the common case a pair group is scaled by its low factor alone. It holds three pairs
+of extension accumulators, inner (I0, I2), middle (M0, M2) and outer (O0, O2),
+all cleared at the start of a round. The middle and high parts of a pair group
+form its block. Groups are taken in ascending order of i. When group i follows
+group i' of the same round, the evaluator does the following, in order:
+
+1. If the middle or the high part differs from that of i', the middle flush
+   runs: M += w_mid(q_mid of i')·I, then I = 0.
+2. If the high part differs, the high flush then runs:
+   O += w_high(q_high of i')·M, then M = 0.
+3. I0 += w_low(q_low of i)·g(0, i) and I2 += w_low(q_low of i)·g(2, i).
+
+A flush always applies the factor of the block that it closes. A change of the
+high part alone flushes both levels. At the end of the round both flushes run
+with the factors of the last group, and O0 and O2 are the lane's s_j(0) and
+s_j(2). A round without pair groups gives zero. Since the list is ascending,
+the groups of one block are contiguous, and the result equals the sum of
+w_low·w_mid·w_high·g over the groups exactly.
+
+4.5 Finisher weights
+--------------------
+
+Let lw(k) be the last weight of lane k. The finisher derives its weights by
+pair sums::
+
+    round m + 1, pair k of lanes 2k and 2k + 1:  wf1(k) = lw(2k) + lw(2k + 1)     k = 0 to 3
+    round m + 2, pair k:                         wf2(k) = wf1(2k) + wf1(2k + 1)   k = 0, 1
+    round n:                                     wf3    = wf2(0) + wf2(1)
+
+For consistent tables wf3 is 1, but the finisher uses the computed value.
+
+5. Throughput
+=============
+
+5.1 Cost per pair group
+-----------------------
+
+``scu_ext_mul`` schedules the products of a pass onto the lane's base
+multipliers, whose number M is ``LANE_MULTIPLIERS`` (planned 3, accepted 2 or
+3). A pass takes ceil(products / M) cycles. A pair group takes an evaluate
+pass and a bind pass, and every flush level that it triggers adds a pass of
+two extension products. The evaluate pass holds two table products and two
+weight products, and the bind pass one product per table. In round 1 the table
+values are base-field elements. The cost does not depend on whether the
+partner is present. Clustered rows flush only at the end of a round, which is
+counted in the turnaround. Spread rows close a middle block, or a middle and
+a high block, at almost every pair group. The costs in cycles are given in the
+table below.
+
+===================================  ========  ========  =====  =====  =====  =====
+Pass or pair group                   Products  Products  M = 3  M = 3  M = 2  M = 2
+                                     round 1   later     rd 1   later  rd 1   later
+===================================  ========  ========  =====  =====  =====  =====
+evaluate                             10        36        4      12     5      18
+bind                                 12        27        4      9      6      14
+one flush level                      18        18        6      6      9      9
+clustered pair group                 22        63        8      21     11     32
+spread, middle block closed          40        81        14     27     20     41
+spread, middle and high closed       58        99        20     33     29     50
+===================================  ========  ========  =====  =====  =====  =====
+
+5.2 Dense workload and throughput goal
+--------------------------------------
+
+The dense workload is a segment with n = 20 in which every lane holds
+lane-local rows 0 to 255 in all three tables. Round 1 has 128 pair groups,
+rounds 2 to 8 have 64, 32, 16, 8, 4, 2 and 1, and rounds 9 to 17 have one
+each, so 136 groups fall in extension rounds. The rows are clustered, so the
+schedule takes::
+
+    M = 3:  128 × 8  + 136 × 21 = 3,880 cycles
+    M = 2:  128 × 11 + 136 × 32 = 5,760 cycles
+
+Each of the 17 lane rounds adds a turnaround. It holds the end-of-round flush
+(12 cycles at M = 3, 18 at M = 2), the drain of the multiplier and accumulator
+pipeline, the 7 cycles to the evaluations port (section 11.3) and the
+challenge broadcast back into the lanes. The turnaround is about 30 cycles at
+M = 3 (an estimate), and the workload run measures it.
+
+The throughput goal is lane_cycles × lane_multipliers ≤ 14,000. The goal is
+3 × (3,880 + 17 × 45) = 13,935 rounded to 14,000, so it allows a turnaround of
+45 cycles a round at three multipliers. At two multipliers it leaves
+7,000 − 5,760 = 1,240 cycles for 17 turnarounds, 72.9 a round.
+
+lane_cycles is the number of core_clk cycles from the acceptance of the last of
+the three streams' tlast beats to the acceptance of the round-m evaluation
+beat, less the cycles in which a round was outstanding (interface
+specification, section 3.2). It therefore includes the start of the lanes and leaves out the
+bind of round m, and both differences fall within the turnaround allowance.
+The workload run (test=workload) answers each round after a fixed latency and
+prints ``FIGURE lane_cycles`` and ``FIGURE lane_multipliers``, the latter being
+``scu_pkg::LANE_MULTIPLIERS``.
+
+5.3 Spread segment
+------------------
+
+The spread segment has n = 20, and every lane holds lane-local rows 512·k for
+k from 0 to 127 in all three tables. Every pair group of rounds 1 to 9 has one
+member, and from round 10 on the list is dense. In each of rounds 1 to 15
+every group after the first closes a middle block, and exactly one of them
+also closes a high block. The schedule per round is given in the table below.
+
+============  ===========  ===========  ===========
+Round         Pair groups  M = 3        M = 2
+============  ===========  ===========  ===========
+1             128          1,792        2,560
+2 to 9, each  128          3,456        5,248
+10            64           1,728        2,624
+11            32           864          1,312
+12            16           432          656
+13            8            216          328
+14            4            108          164
+15            2            54           82
+16, 17, each  1            21           32
+total         1,280        32,884       49,774
+============  ===========  ===========  ===========
+
+The spread run (test=spread) prints ``FIGURE spread_lane_cycles``, measured as
+in section 5.2. Its turnaround, (spread_lane_cycles − total) / 17, must not
+exceed the dense goal's allowance of 45 cycles at M = 3 or 72 cycles at M = 2.
+
+6. Units
+========
+
+6.1 Top
+-------
+
+The top contains the units listed below, in data-flow order.
+
+===================  ==================  =====================================================
+Unit                 Module              Function
+===================  ==================  =====================================================
+Ingest merger        ``scu_ingest``      two-entry skid buffer per stream (registered tready),
+                                         compare, select and advance of the three stream heads
+                                         in one cycle, union of equal rows, lane steering,
+                                         weight assembly and input checks
+Row and weight bus   ``scu_spine_bus``   down bus along the spine, one register stage at each
+                                         lane column (stage c feeds lanes c and c + 4)
+Challenge broadcast  ``scu_chal_bcast``  port register at the east edge, one mid-spine stage,
+                                         fan-out to the eight lanes and the finisher
+Reducer              ``scu_reduce``      one up-beat register per lane, one adder node per lane
+                                         column chained west to east, output register
+Finisher             ``scu_finish``      rounds m + 1 to n and the final bind, with
+                                         ``FINISH_MULTIPLIERS`` (2) base multipliers
+Register ring        ``scu_ring``        ring_clk registers, crossings to and from core_clk
+Reset synchronizers  ``scu_reset_sync``  one per reset port, built on ``scu_sync``
+===================  ==================  =====================================================
+
+6.2 Lane
+--------
+
+The lane contains the units listed below. SRAMs, clock gates and
+synchronizers are used only through their wrappers.
+
+==================  ======================  ====================================================
+Unit                Module                  Function
+==================  ======================  ====================================================
+Sequencer           ``scu_lane_ctrl``       commands, round sequence, credits, up beats
+Pair scanner        ``scu_pair_scan``       walks the current bank and forms pair groups
+Evaluator           ``scu_eval``            g(0, i) and g(2, i), nested accumulation
+Binder              ``scu_bind``            bound values into the other bank
+Product scheduler   ``scu_ext_mul``         extension products on the base multipliers
+Base multiplier     ``scu_m31_mul``         pipelined 31 × 31 product with Mersenne reduction
+SRAM wrapper        ``scu_sram_256x128``    value banks (6) and weight tables (3)
+SRAM wrapper        ``scu_sram_256x32``     row-index banks (2)
+Clock gate          ``scu_clock_gate``      ICGx1 family
+==================  ======================  ====================================================
+
+The value banks hold A, B and C in ping-pong pairs, one 124-bit value an
+entry. The row-index banks hold the 17-bit lane-local row of each entry.
+
+6.3 Segment sequence
+--------------------
+
+A segment runs as follows.
+
+1. Software writes SEGMENT and then CONTROL.start on the register ring. The
+   core takes n and the segment number and sends CLEAR to every lane.
+2. The merger opens the three streams, skips each up to the header of the
+   expected segment, writes the weight entries into the lanes and then merges
+   the rows and steers them to the lanes.
+3. When all three streams have delivered their tlast without an error, the
+   merger sends START(n) to the lanes.
+4. In each round 1 to m every lane sends its sums, the reducer sends their
+   total on the evaluations port, the challenge is broadcast, and the lanes
+   bind.
+5. After the bind of round m every lane sends its bound values and last
+   weight. The finisher runs rounds m + 1 to n with the transcript in the same
+   way and then sends the two beats of final values.
+
+6.4 Reducer and finisher
+------------------------
+
+The top holds one up-beat register per lane and returns the lane's credit when
+it frees the register. When all eight registers hold a sums beat of the round,
+the beats go down the chain. Node c adds the sums of north lane c and south
+lane c + 4 to its west input, with two extension additions for each of s(0)
+and s(2), and registers the result. Nodes 0 to 3 run west to east and feed the
+output register of the evaluations port. Bound-value beats pass down the same
+chain one lane at a time, with the other inputs zero, and the finisher stores
+A, B, C and the last weight of each lane.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks and crossings
+------------------------
+
+The two clocks are listed below.
+
+==========  =========  ==================================  ==========================
+Clock       Frequency  Source                              Units
+==========  =========  ==================================  ==========================
+core_clk    1.0 GHz    the HBM controller's DFI clock      all but the register ring
+ring_clk    100 MHz    asynchronous to core_clk            the register ring
+==========  =========  ==================================  ==========================
+
+Rows arrive on the controller's own clock, so ingest needs no crossing.
+
+The only crossings are between the register ring and the core, through
+``scu_sync`` two-flop synchronizers and toggle handshakes. The start request
+goes from ring to core as a toggle, and the ring holds a copy of SEGMENT,
+taken when it accepted the start, stable while the request is pending. The core takes a start when its synchronized copy of the
+toggle differs from its own, and echoes the toggle in its status. The status
+goes from core to ring as a snapshot held stable with a toggle. The ring
+captures the snapshot when the synchronized toggle changes and returns the
+toggle as its acknowledgement. The core sends a new snapshot whenever its
+status has changed and the previous one is acknowledged, and it resends its
+full status after a reset of either domain. Each domain's reset state crosses
+to the other through ``scu_sync``.
+
+7.2 Reset synchronizers
+-----------------------
+
+Each reset port (core_rst_n and ring_rst_n, active low) drives its own
+``scu_reset_sync``, two flops clocked by its domain. Assertion and release are
+both clocked, so the synchronized reset changes only at a clock edge. It
+asserts at the second rising edge that samples the pin low and releases at
+the second rising edge that samples it high. A pin change too close to an edge
+to meet its setup is sampled one edge later. Asynchronous assertion was
+rejected because a ready or valid output that falls between edges can show a
+neighbour a half-completed handshake.
+
+While asserted, the synchronized reset holds every ready and valid output of
+its domain at 0 and resets every other flop of the domain synchronously. The
+gated outputs are ``in_a_tready``, ``in_b_tready``, ``in_c_tready``,
+``tr_chal_tready`` and ``tr_eval_tvalid`` for the core and ``ring_out_valid``
+for the ring. Transfers that complete at edges before the reset takes effect
+are accepted normally and then lost with the reset. The lane registers the
+top's synchronized reset once more, so lane flops are reset one edge after the
+top's. In test mode (test_mode = 1) the synchronizer is bypassed and the reset
+follows the pin, so its flops stay off the scan chains.
+
+7.3 Minimum reset lengths
+-------------------------
+
+A reset must last long enough for its own synchronizer, one reset cycle of
+every flop behind it, the other domain's synchronizer seeing it, and the
+crossing handshakes being cleared on both sides. The steps for core_rst_n are
+given in the table below.
+
+======================================================================  ===============
+Step                                                                    Time
+======================================================================  ===============
+Synchronizer: the first edge may miss the falling pin, then two stages  3 core_clk
+Ring samples the core's reset state, asynchronous to it                 2 ring_clk
+Ring synchronizer stages                                                2 ring_clk
+Ring cancels a pending start and clears its start request               1 ring_clk
+Cleared request reaches the core's synchronizer (3 core_clk at most)    1 ring_clk
+One reset cycle of the core with the cleared request in place           1 core_clk
+Total                                                                   4 core_clk +
+                                                                        6 ring_clk
+======================================================================  ===============
+
+The top's flops are reset at the first edge after assertion and the lanes' at
+the second, well within this time. The steps for ring_rst_n are given in the
+table below.
+
+======================================================================  ===============
+Step                                                                    Time
+======================================================================  ===============
+Synchronizer: the first edge may miss the falling pin, then two stages  3 ring_clk
+One reset cycle: ring flops reset, start request cleared                1 ring_clk
+Core's synchronizers take the ring's reset state and cleared request    1 ring_clk
+Core aligns its copy of the request and restarts its status sender      1 ring_clk
+Total                                                                   6 ring_clk
+======================================================================  ===============
+
+core_rst_n must therefore be held low for at least 64 core_clk cycles and at
+least 6 ring_clk cycles, whichever is longer. In func mode this is 64 ns,
+exactly the 4 core_clk cycles and 6 ring_clk cycles derived above. ring_rst_n
+must be held low for at least 6 ring_clk
+cycles (60 ns). The two resets may overlap in any way, as long as each meets
+its own length, and the order of their release is free. These lengths apply in
+func mode, the only mode in which the crossings carry traffic. The reset tests
+(test=reset_min) use exactly these lengths.
+
+7.4 Reset of one domain alone
+-----------------------------
+
+A core reset alone clears the merger, the spine bus, the challenge broadcast,
+the reducer, the finisher and the lanes, and the segment in progress is lost.
+The ring keeps running, shows the core as in reset, refuses writes to SEGMENT
+and CONTROL and cancels a pending start. After the reset the core is idle, its
+stream inputs stay closed until the next start, and after that start each
+stream is skipped up to the header of the expected segment. The core resends
+its status (idle, done 0, error 0). SRAM contents are not cleared, which is
+harmless because the list counts are. The transcript session must be aborted
+before the first start after a core reset, with no challenge still to come,
+because a late challenge accepted while a round of the new segment is
+outstanding would be taken as that round's challenge.
+
+A ring reset alone returns the ring registers to their reset values and loses
+every flit in flight, while the core keeps running its segment. A start that
+the ring accepted before its reset took effect is carried out. After the reset
+the core resends its full status, so STATUS again shows the true state of the
+core.
+
+What the ring shows and accepts during and after each reset, including the
+first cycle after it, is given in the interface specification, sections 4.3
+and 5.
+
+7.5 Modes
+---------
+
+The design is timed in three modes, named as below in every constraint and
+limits file.
+
+=======  ==========================  =================================
+Mode     Settings                    Clocks
+=======  ==========================  =================================
+func     test_mode 0, scan_en 0      core_clk 1.0 ns, ring_clk 10 ns
+shift    test_mode 1, scan_en 1      both 10 ns
+capture  test_mode 1, scan_en 0      both 10 ns
+=======  ==========================  =================================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold in every mode. Timing
+is closed at SS, 0.63 V, 100 C, and checked at the fast corner too, with 5%
+OCV.
+
+8. Test
+=======
+
+The design has full scan with clock gating. Flops are swapped to SDFH scan
+flops after the floorplan and stitched by location after global placement,
+within each level. The 72 chains are numbered as in the table below, and each
+chain holds flops of one clock domain only. A lockup latch (DLLx1) is used
+only where this cannot hold.
+
+=============  ==================  ======================
+Chains         Level               Clock domain
+=============  ==================  ======================
+8k to 8k + 7   lane k (0 to 7)     core_clk
+64 to 70       top                 core_clk
+71             top                 ring_clk
+=============  ==================  ======================
+
+No chain holds more than 1,000 flops, the ECO spares of section 12 included,
+so a load takes at most 10 us at 100 MHz. Clock gates take ``scan_en`` on
+their test enable, and each gate's enable includes the reset, so that
+registers behind a gate take their reset values. The flops of
+``scu_reset_sync`` stay off the chains, and no chain ends on the first stage of
+a data synchronizer. The flow leaves ``scan_en`` free, so shift paths get hold
+repair, and the sign-off modes set it by case analysis. In the RTL the scan
+outputs are tied to 0. The chain lengths are set by the first scan insertion
+and checked by the scan shift simulation.
+
+9. Floorplan
+============
+
+9.1 Lane outline
+----------------
+
+The lane is a rectangle sized for 52% starting utilization, cells and macros
+over the core area, from the cell area of the first synthesis. The macro area
+is fixed::
+
+    9 × 16.72 × 84 um (fakeram_256x128) + 2 × 8.36 × 42 um (fakeram7_256x32)
+    = 12,640 + 702 = 13,343 um^2
+
+The width must hold four macro pairs of section 9.2, 4 × (2 × 16.72 + 8) =
+166 um, and the height two macro heights, 2 × 84 = 168 um, each with some
+margin. The outline is the near-square rectangle of the required area that
+meets both. For the planning figure of 4,000 um^2 of cells (an estimate), the
+area is (4,000 + 13,343) / 0.52 = 33,352 um^2, which gives 182 × 183 um
+(33,306 um^2, 52.1%). The outline is set after the first synthesis.
+
+The lane is one master, placed as is (R0) in the north row and mirrored (MX)
+in the south row, so that its port edge always faces the spine.
+
+9.2 Macro arrangement
+---------------------
+
+fakeram_256x128 measures 16.72 × 84 um with all pins on one 84 um edge, and
+fakeram7_256x32 measures 8.36 × 42 um with all pins on one 42 um edge. The pins
+are on M4, which runs horizontally, so every macro stands upright with its pin
+edge vertical. The eleven macros of a lane are placed as listed below.
+
+=============================  ===============  =====  ======================================
+Macros                         Type             Count  Place
+=============================  ===============  =====  ======================================
+A banks 0 and 1                fakeram_256x128  2      band at the edge away from the spine
+B banks 0 and 1                fakeram_256x128  2      band, next pair
+C banks 0 and 1                fakeram_256x128  2      band, next pair
+low and middle weight tables   fakeram_256x128  2      band, fourth pair
+high weight table              fakeram_256x128  1      one end of the spine side, pins inward
+row-index banks 0 and 1        fakeram7_256x32  2      other end of the spine side, stacked,
+                                                       pins inward
+=============================  ===============  =====  ======================================
+
+The two macros of each pair stand face to face (MY and R0) across a channel of
+8 to 10 um that holds the bank mux, the read registers and the hold buffers.
+With 8 um channels the four pairs fill 4 × 41.4 = 166 um of the 182 um band,
+84 um deep. That leaves a datapath region of about 147 × 92 um between the
+end macros and the band, against the port edge, where the multipliers sit
+between the macro channels and the ports.
+
+9.3 Block outline
+-----------------
+
+The block is a 2:1 rectangle with the top's spine running west to east through
+the middle and four lanes above and below it. Lane columns are separated by
+plain channels of 12 um, the most allowed, which carry no cells. The spine
+is 40 um high, which gives about 1,110 tracks on M2, 830 on M4 and 625 on M6,
+about 2,570 in all. Its 620 or so bus wires (row and weight bus, challenge
+broadcast, reducer chain) then take about a quarter of them.
+With an 8 um margin at each edge for pin access and the supply mesh, the
+outline follows::
+
+    height = 2 × 183 + 40 + 2 × 8 = 422 um
+    width  = 2 × 422 = 844 um
+    lane columns and channels = 4 × 182 + 3 × 12 = 764 um
+    left at each end of the spine = (844 − 764 − 2 × 8) / 2 = 32 um
+
+The west end holds the merger and its skid registers beside the ingest pins,
+and the east end holds the challenge and evaluation port registers beside the
+transcript pins. Lanes ``u_lane0`` to ``u_lane3`` form the north row from west
+to east (columns 0 to 3), and ``u_lane4`` to ``u_lane7`` the south row, with
+lane c + 4 below lane c.
+
+9.4 Pins and routing layers
+---------------------------
+
+The port edges are listed below.
+
+================================  =====================================
+Ports                             Edge
+================================  =====================================
+ingest (``in_*``)                 west (south, west end, after the ECO)
+transcript (``tr_*``)             east
+register ring (``ring_*``)        north
+core_clk, core_rst_n              west
+ring_clk, ring_rst_n              north
+test_mode, scan_en, ``scan_*``    south
+================================  =====================================
+
+Ring pins are routed on M7 over a lane or down the middle channel to
+``scu_ring`` in the spine. Lanes route on M1 to M6 and the top on M1 to M7,
+and M8 and M9 carry power. East-west buses in the spine use M2, M4 and M6,
+because the top's M7 runs north-south and is the only top layer over the
+lanes. Every lane port lies on the lane's spine edge.
+
+9.5 Clock distribution
+----------------------
+
+core_clk enters at the west edge and ring_clk at the north edge. The lanes
+have their own trees, and the top's tree is balanced against the lanes'
+insertion delay, which is taken from the lane's timing view and checked by
+flat timing of the whole block. The SRAM clock pins hang on the register tree
+rather than on a tree of their own, so that the macros' clock arrives with
+that of their registers and their 50 ps hold requirement does not cost
+thousands of buffers.
+
+10. Power
+=========
+
+At the top, M8 and M9 form the supply mesh, which drops through M7 to the
+lanes' M6 straps and to the spine's rails. Each SRAM is taken at 3 mW at
+1.0 GHz, 33 mW for the eleven macros of a lane and 264 mW for the block. The
+power of the cells comes from the activity of the workload run and is set
+after the first synthesis. The static drop limit of 3% per rail is shared out
+between the levels, because their drops add: 1.0% inside a lane and 2.0% at
+the top. The project's own script checks the sum for each lane. The Vt mix
+may hold at most 32% SLVT cells at each level.
+
+11. Timing
+==========
+
+11.1 Port budgets
+-----------------
+
+The port budgets, counted from the mean clock arrival at the port registers,
+are given in the table below. The ECO revision tightens them to the final
+values.
+
+===============================  ============  ============
+Interface                        Base          After ECO
+===============================  ============  ============
+Transcript, in and out           550 ps        650 ps
+Ingest data and ready            400 ps        500 ps
+Ring, in and out                 4 ns (40%)    4 ns (40%)
+===============================  ============  ============
+
+At the final transcript budget the challenge has 1,000 − 650 = 350 ps from pin
+to register, from which setup and the 30 ps uncertainty still come off, and
+the evaluations have the same 350 ps from register to pin. The challenge and
+evaluation port registers are therefore placed at the east edge
+from the first floorplan, and the broadcast to the eight lanes starts from the
+registered challenge. The ingest merge's compare, select and advance completes
+in one cycle behind the skid registers.
+
+11.2 Lane boundary
+------------------
+
+Every ``dn_*`` input and ``up_*`` output is registered inside the lane, and the
+top registers both buses at the lane column, so a lane boundary costs one
+cycle and no budget is shared across it. The lane is constrained with an input
+and output delay of 600 ps at its ports, which leaves 400 ps inside the lane
+between a port and its register. The top's side of each path must fit the
+600 ps.
+
+11.3 Reducer bound
+------------------
+
+Evaluations leave at most 7 cycles after the last lane's accumulator is final.
+The path has exactly seven register stages: the lane's up register, the top's
+up-beat register, nodes 0 to 3 and the output register. ``tr_eval_tvalid``
+therefore rises no later than the seventh rising edge after the edge at which
+the last lane's outer accumulators take their final value, unless the port is
+still holding an earlier beat. There is no spare stage, so each node's two
+modular additions and about 200 um of wire (one column pitch, 182 + 12 um) must fit
+in one cycle, about 890 ps after clock-to-output, setup and uncertainty. The
+placed and routed timing of the chain at SS shows whether it closes.
+
+11.4 Inside the lane
+--------------------
+
+Every SRAM output is registered right after the bank mux, with nothing else in
+that cycle, because the macro's clock-to-output of 218 ps carries a 10%
+derate for its typical-only timing view. SRAM inputs come straight from
+registers placed at the macro's pin edge. The base multiplier is pipelined to
+three or four stages, so that no stage holds more than about 600 ps of logic
+at the slow corner. Figures that rest on the SRAM's typical-only view are
+estimates. The lane's cell estimate of 27,000 applies to the synthesized
+netlist, and tree, hold and repair buffers are reported apart from it. The
+number of base multipliers is set after the first synthesis to the value,
+2 or 3, whose lane cell count lies nearest 27,000.
+
+12. ECO revision
+================
+
+The ECO revision moves the ingest bus to the south edge and meets the final
+budgets of section 11.1. It is a script on the routed base database, under
+four limits: the clock tree stays frozen, the lane masters stay untouched, at
+most 2,000 top cells are added, resized or moved, and new flops join existing
+clock leaves and scan chains.
+
+The new ingest pins go at the west end of the south edge. Their wires run
+north on M7 over the south-west lane, about 180 um and unbuffered, since no
+top cell can stand on a lane, into the west end of the spine, where the
+merger's skid registers stand. That path fits the final 500 ps budget without
+new flops, and the channels stay plain. If routed timing shows that a register
+slice is needed after all, it goes into a region reserved at the west end of
+the spine, where the base design already holds spare scan flops on existing
+clock leaves and chains. The spares are counted in the chain lengths of
+section 8 and against the 2,000-cell limit. The transcript port registers
+keep slack beyond the final budget. The ECO sign-off run measures the
+budgets, compares the clock tree with the base and counts the changed
+cells.
