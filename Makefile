@@ -1,0 +1,223 @@
+# ---------------------------------------------------------------------------
+# Makefile: synthesis, floorplan and placement of lane and top
+# ---------------------------------------------------------------------------
+include tools/tools.mk
+
+SHELL        := /bin/bash
+.DELETE_ON_ERROR:
+
+BUILD        ?= build/flow
+LANE         := $(BUILD)/scu_lane
+TOP          := $(BUILD)/scu_top
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+VT_FLAVOURS  ?= RVT LVT
+VT_TAGS      ?= R L
+
+# corner_libs CORNER: the standard-cell Liberty of every flavour at SS, TT or FF
+corner_libs   = $(foreach vt,$(VT_FLAVOURS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+LIB_FILES       := $(strip $(call corner_libs,SS))
+LIB_FILES_TT    := $(strip $(call corner_libs,TT))
+LIB_FILES_FF    := $(strip $(call corner_libs,FF))
+MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEF_FILES  := $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEF_FILES := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
+
+# Cells that layout must not choose: flops without a scan twin, latches and
+# the weakest drive strengths, which the platform bars for pin access.
+DONT_USE_CELLS  := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*
+
+export PLATFORM_DIR LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES MACRO_LEF_FILES DONT_USE_CELLS
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+RTL_DIR      ?= rtl
+RTL_FILES    := $(RTL_DIR)/scu_pkg.sv $(filter-out $(RTL_DIR)/scu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export RTL_FILES
+
+LANE_SDC     := $(wildcard constraints/scu_lane.*.sdc) constraints/scu_common.sdc
+TOP_SDC      := $(wildcard constraints/scu_top.*.sdc) constraints/scu_common.sdc
+SETUP_TCL    := flow/common/setup.tcl
+FLOORPLAN_COMMON := $(SETUP_TCL) flow/common/floorplan_procs.tcl flow/common/scan_replace.tcl flow/common/check_macros.tcl
+POWER_COMMON     := $(SETUP_TCL) flow/common/check_supply.tcl
+PLACE_COMMON     := $(SETUP_TCL) flow/common/scan_stitch.tcl flow/common/check_macros.tcl \
+                    flow/common/check_supply.tcl flow/common/place_reports.tcl
+
+.PHONY: all lane top synth-lane synth-top floorplan-lane power-lane place-lane abstract-lane \
+        floorplan-top power-top place-top picture-lane picture-top counts ci-flow ci-checks \
+        equivalence-lane check-floorplan test-checks checks-scu_lane checks-scu_top \
+        check-floorplan-scu_lane check-floorplan-scu_top clean-flow FORCE
+FORCE:
+
+all: lane top
+lane: place-lane abstract-lane
+top: place-top
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+synth-lane: $(LANE)/synth/scu_lane.v
+synth-top: $(TOP)/synth/scu_top.v
+
+$(LANE)/synth/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) tools/synth.tcl $(LANE_SDC) -- $(LIB_FILES) $(MACRO_LIB_FILES)
+
+$(LANE)/synth/scu_lane.v: $(LANE)/synth/inputs.sha
+	@echo "== scu_lane synthesis"
+	@scripts/run_logged.sh $(LANE)/synth/synth.log $(SYNTH) scu_lane $(LANE)/synth constraints/scu_lane.func.sdc
+	@scripts/count_cells.py $@ > $(LANE)/synth/counts.txt && cat $(LANE)/synth/counts.txt
+
+$(TOP)/synth/inputs.sha: $(LANE)/abstract/scu_lane_ss.lib FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(LANE)/abstract/scu_lane_ss.lib -- $(LIB_FILES)
+
+# The lane is a black box here, timed by its placed view.
+$(TOP)/synth/scu_top.v: $(TOP)/synth/inputs.sha
+	@echo "== scu_top synthesis"
+	@BLACKBOX_MODULES=scu_lane BLOCK_LIB_FILES=$(LANE)/abstract/scu_lane_ss.lib \
+	  scripts/run_logged.sh $(TOP)/synth/synth.log $(SYNTH) scu_top $(TOP)/synth constraints/scu_top.func.sdc
+	@scripts/count_cells.py $@ > $(TOP)/synth/counts.txt && cat $(TOP)/synth/counts.txt
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+# Each stage starts from the database of the one before. A stage is redone
+# when the contents of its inputs change: stamp.sh rewrites inputs.sha only
+# then.
+#
+# stage LEVEL, STAGE, PREVIOUS RESULT, FURTHER INPUTS, ENVIRONMENT
+define stage
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) $(4) FORCE
+	@scripts/stamp.sh $$@ $(3) $(4) flow/$(1)/$(2).tcl constraints/$(1).func.sdc constraints/scu_common.sdc -- $(5)
+
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	@echo "== $(1) $(2)"
+	@rm -f $$@
+	@LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) PREVIOUS=$(3) $(5) \
+	  scripts/run_logged.sh $(BUILD)/$(1)/$(2)/$(2).log $(PNR) flow/$(1)/$(2).tcl
+endef
+
+LANE_VIEWS    := $(LANE)/abstract/scu_lane.lef $(LANE)/abstract/scu_lane_ss.lib
+LANE_VIEW_ENV := LANE_LEF=$(LANE)/abstract/scu_lane.lef LANE_LIB=$(LANE)/abstract/scu_lane_ss.lib
+
+$(eval $(call stage,scu_lane,floorplan,$(LANE)/synth/scu_lane.v,$(FLOORPLAN_COMMON),))
+$(eval $(call stage,scu_lane,power,$(LANE)/floorplan/floorplan.odb,$(POWER_COMMON),))
+$(eval $(call stage,scu_lane,place,$(LANE)/power/power.odb,$(PLACE_COMMON),))
+$(eval $(call stage,scu_top,floorplan,$(TOP)/synth/scu_top.v,$(FLOORPLAN_COMMON) $(LANE_VIEWS),$(LANE_VIEW_ENV)))
+$(eval $(call stage,scu_top,power,$(TOP)/floorplan/floorplan.odb,$(POWER_COMMON) $(LANE_VIEWS),$(LANE_VIEW_ENV)))
+$(eval $(call stage,scu_top,place,$(TOP)/power/power.odb,$(PLACE_COMMON) $(LANE_VIEWS),$(LANE_VIEW_ENV)))
+
+floorplan-lane: $(LANE)/floorplan/floorplan.odb
+power-lane: $(LANE)/power/power.odb
+place-lane: $(LANE)/place/place.odb
+floorplan-top: $(TOP)/floorplan/floorplan.odb
+power-top: $(TOP)/power/power.odb
+place-top: $(TOP)/place/place.odb
+
+# ---------------------------------------------------------------------------
+# Lane views for the top
+# ---------------------------------------------------------------------------
+# One session a corner, or the fast view takes the slow clock-to-output.
+abstract-lane: $(LANE)/abstract/scu_lane_ss.lib
+
+$(LANE)/abstract/inputs.sha: $(LANE)/place/place.odb FORCE
+	@scripts/stamp.sh $@ $(LANE)/place/place.odb flow/scu_lane/abstract.tcl $(SETUP_TCL) $(LANE_SDC) -- $(LIB_FILES_TT) $(LIB_FILES_FF)
+
+$(LANE)/abstract/scu_lane_ss.lib: $(LANE)/abstract/inputs.sha
+	@echo "== scu_lane views"
+	@rm -f $(LANE)/abstract/scu_lane_*.lib
+	@for corner in ff tt ss; do \
+	  case $$corner in ss) libs="$(LIB_FILES)";; tt) libs="$(LIB_FILES_TT)";; ff) libs="$(LIB_FILES_FF)";; esac; \
+	  LEVEL=scu_lane STAGE_DIR=$(LANE)/abstract PREVIOUS=$(LANE)/place/place.odb CORNER=$$corner \
+	    CORNER_LIB_FILES="$$libs" \
+	    scripts/run_logged.sh $(LANE)/abstract/abstract_$$corner.log $(PNR) flow/scu_lane/abstract.tcl || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Pictures and counts
+# ---------------------------------------------------------------------------
+VIEWER       := openroad -no_init -exit
+
+picture-lane: $(LANE)/place/place.png
+picture-top: $(TOP)/place/place.png
+
+%/place.png: %/place.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ EXTRA_LEFS="$(if $(findstring scu_top,$@),$(LANE)/abstract/scu_lane.lef)" \
+	  $(VIEWER) flow/common/picture.tcl > $(@:.png=_picture.log) 2>&1
+
+%/place.def: %/place.odb
+	@test -f $@
+
+counts: $(LANE)/synth/scu_lane.v
+	@scripts/count_cells.py $(LANE)/synth/scu_lane.v
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Synthesis and the lane through placement, its constraints in every mode,
+# macros, supplies, floorplan rules and the equivalence of the placed
+# netlist with the RTL.
+ci-flow: place-lane ci-checks check-floorplan test-checks equivalence-lane
+
+CHECK_MODES  := flow func shift capture
+
+# checks LEVEL: strict constraint checks in every mode, macros and supplies,
+# then the floorplan and scan targets on the placed DEF
+define checks
+checks-$(1): $(BUILD)/$(1)/place/place.odb
+	@for mode in $(CHECK_MODES); do \
+	  echo "== $(1) checks, $$$$mode constraints"; \
+	  LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)/checks PREVIOUS=$(BUILD)/$(1)/place/place.odb SDC_MODE=$$$$mode $(2) \
+	    STEP_SCRIPT=flow/common/checks.tcl scripts/run_logged.sh $(BUILD)/$(1)/checks/$$$$mode.log $(PNR_STRICT) || exit 1; \
+	done
+
+check-floorplan-$(1): $(BUILD)/$(1)/place/place.odb
+	@echo "== $(1) floorplan and scan targets"
+	@scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place/place.def \
+	  --settings $(BUILD)/$(1)/floorplan/settings.json --lef $(CELL_LEF_FILES) $(MACRO_LEF_FILES) $(3)
+endef
+
+$(eval $(call checks,scu_lane,,))
+$(eval $(call checks,scu_top,$(LANE_VIEW_ENV),$(LANE)/abstract/scu_lane.lef))
+
+ci-checks: checks-scu_lane
+check-floorplan: check-floorplan-scu_lane
+
+# Each check must fail on its bad input in tests/cases.
+test-checks: $(LANE)/place/place.odb
+	@echo "== flow checks on bad inputs"
+	@PNR="$(PNR)" PNR_STRICT="$(PNR_STRICT)" PREVIOUS=$(LANE)/place/place.odb STAGE_DIR=$(LANE)/tests \
+	  LIBRARY_LEFS="$(CELL_LEF_FILES) $(MACRO_LEF_FILES)" scripts/test_checks.sh
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed lane netlist
+# ---------------------------------------------------------------------------
+# The equivalence checker refuses paths through links and inputs in its own
+# folder, so it runs in the real folder with its inputs one folder below.
+equivalence-lane: $(LANE)/place/place.odb
+	@echo "== scu_lane equivalence"
+	@set -e; dir=$$(realpath -m $(LANE)/equivalence); rm -rf $$dir; mkdir -p $$dir/in; \
+	$(SYNTH_REF) scu_lane -o $$dir/in/reference.v $(RTL_FILES) > $$dir/reference.log 2>&1; \
+	scripts/remove_ports.py scan_out < $(LANE)/place/place.v > $$dir/in/netlist.v; \
+	cp -r $(LANE)/synth/stages $$dir/in/stages; \
+	sed -e 's|@TOP@|scu_lane|g' -e 's|@CLOCKS@|core_clk|' -e 's|@RESET@|core_rst_n|' \
+	  -e "s|@LIBS@|$$(printf "'%s', " $(LIB_FILES) $(MACRO_LIB_FILES) | sed 's/, $$//')|" \
+	  $(EQUIV_JOB) > $$dir/job.yaml; \
+	cd $$dir && $(CURDIR)/scripts/run_logged.sh $$dir/run.log $(EQUIV) job.yaml
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------------------
+# scu_lane.shift.sdc: lane partition, scan shift mode
+# ---------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+# Scan shifting is on in this mode. The layout flow leaves scan_en free, so
+# that the shift paths get hold repair.
+if {![info exists ::scu_scan_controls_free]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+source constraints/scu_common.sdc
+
+# The SRAM views are typical-only, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# ---------------------------------------------------------------------------
+# Down bus and up bus (core_clk)
+# ---------------------------------------------------------------------------
+# Every lane port has a register on both sides, so a lane boundary costs one
+# cycle and shares no budget. The lane keeps 350 ps for the wire between its
+# pin and its port register; the top's register gets 650 ps, because the
+# long wires lie in the spine and the channels.
+set core_edge [at_mean_arrival core_clk]
+set down_bus  [get_ports {core_rst_n dn_*}]
+set up_bus    [get_ports up_*]
+
+set_input_delay  {*}$core_edge -max 650 $down_bus
+set_input_delay  {*}$core_edge -min 0   $down_bus
+set_output_delay {*}$core_edge -max 650 $up_bus
+set_output_delay {*}$core_edge -min 0   $up_bus
+
+# The top ties lane_id to a constant, so it arrives with the clock edge.
+set_input_delay  {*}$core_edge 0 [get_ports lane_id*]
+
+# ---------------------------------------------------------------------------
+# Scan (core_clk)
+# ---------------------------------------------------------------------------
+set_input_delay  {*}$core_edge -max 500 [get_ports scan_in*]
+set_input_delay  {*}$core_edge -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0   [get_ports scan_out*]
+
+# scan_en changes only between shift and capture, test cycles apart. Where
+# the flow leaves it free, it starts at the edge, so that its tree to every
+# scan flop has the whole period.
+set_input_delay  {*}$core_edge 0 [get_ports scan_en]

@@ -1,0 +1,113 @@
+# ---------------------------------------------------------------------------
+# scu_top.capture.sdc: top level, scan capture mode
+# ---------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+# Test mode is on and the chains capture. The layout flow leaves both
+# controls free, so that the shift paths get hold repair.
+if {![info exists ::scu_scan_controls_free]} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/scu_common.sdc
+
+# ---------------------------------------------------------------------------
+# Ring and core crossings
+# ---------------------------------------------------------------------------
+# The clocks are asynchronous. Each crossing is a two-flop synchronizer or a
+# word held stable by the ring/core toggle handshake until its synchronized
+# toggle arrives, so each register-to-register path between the domains is
+# bounded to one core period, from the launching register, and has no hold
+# check. Ports keep their own budgets.
+set ring_registers [all_registers -clock ring_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to $core_registers
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $ring_registers
+set_false_path -hold -from $ring_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $ring_registers
+
+set core_edge [at_mean_arrival core_clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+# Test mode takes the reset pins past their synchronizers, so the tester
+# drives them as synchronous inputs.
+set_input_delay {*}$core_edge -max 500 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 0   [get_ports core_rst_n]
+set_input_delay {*}$ring_edge -max 500 [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -min 0   [get_ports ring_rst_n]
+
+# ---------------------------------------------------------------------------
+# Ingest, west edge (core_clk)
+# ---------------------------------------------------------------------------
+set ingest_inputs  [get_ports {in_*_tdata* in_*_tvalid in_*_tlast}]
+set ingest_outputs [get_ports in_*_tready]
+
+set_input_delay  {*}$core_edge -max 400 $ingest_inputs
+set_input_delay  {*}$core_edge -min 0   $ingest_inputs
+set_output_delay {*}$core_edge -max 400 $ingest_outputs
+set_output_delay {*}$core_edge -min 0   $ingest_outputs
+
+# ---------------------------------------------------------------------------
+# Transcript, east edge (core_clk)
+# ---------------------------------------------------------------------------
+set transcript_inputs  [get_ports {tr_chal_tdata* tr_chal_tvalid tr_eval_tready}]
+set transcript_outputs [get_ports {tr_chal_tready tr_eval_tdata* tr_eval_tvalid tr_eval_tlast}]
+
+set_input_delay  {*}$core_edge -max 550 $transcript_inputs
+set_input_delay  {*}$core_edge -min 0   $transcript_inputs
+set_output_delay {*}$core_edge -max 550 $transcript_outputs
+set_output_delay {*}$core_edge -min 0   $transcript_outputs
+
+# ---------------------------------------------------------------------------
+# Register ring, north edge (ring_clk)
+# ---------------------------------------------------------------------------
+set ring_inputs  [get_ports ring_in_*]
+set ring_outputs [get_ports ring_out_*]
+
+set_input_delay  {*}$ring_edge -max 4000 $ring_inputs
+set_input_delay  {*}$ring_edge -min 0    $ring_inputs
+set_output_delay {*}$ring_edge -max 4000 $ring_outputs
+set_output_delay {*}$ring_edge -min 0    $ring_outputs
+
+# ---------------------------------------------------------------------------
+# Test, south edge
+# ---------------------------------------------------------------------------
+# Chain 71 holds the ring_clk flops of the top, every other chain core_clk
+# flops.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 71} {incr chain} {
+  lappend core_scan_in  scan_in\[$chain\]
+  lappend core_scan_out scan_out\[$chain\]
+}
+set core_scan_inputs  [get_ports $core_scan_in]
+set core_scan_outputs [get_ports $core_scan_out]
+set ring_scan_input   [get_ports {scan_in[71]}]
+set ring_scan_output  [get_ports {scan_out[71]}]
+
+set_input_delay  {*}$core_edge -max 500 $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0   $core_scan_inputs
+set_output_delay {*}$core_edge -max 500 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0   $core_scan_outputs
+set_input_delay  {*}$ring_edge -max 500 $ring_scan_input
+set_input_delay  {*}$ring_edge -min 0   $ring_scan_input
+set_output_delay {*}$ring_edge -max 500 $ring_scan_output
+set_output_delay {*}$ring_edge -min 0   $ring_scan_output
+
+# test_mode and scan_en change only between test phases, many cycles apart.
+# Where the flow leaves them free, they start at the edge, so that their
+# trees to every scan flop and reset multiplexer have the whole period.
+set_input_delay  {*}$core_edge 0 [get_ports {test_mode scan_en}]

@@ -1,0 +1,155 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl: block outline, lanes, spine regions, pins and scan
+# ---------------------------------------------------------------------------
+source flow/common/setup.tcl
+source flow/common/floorplan_procs.tcl
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# Four lanes a row, flush with the west and east core edges, with 10 um
+# channels between them. The die is 2:1, and whatever height the two lane
+# rows leave is the spine. Lanes stand on a 0.432 um grid, a multiple of
+# both the site and the M5 track pitch, so that their pins meet the top's
+# tracks.
+set lane_master  scu_lane
+set channel      10.0
+set lane_grid    0.432
+set aspect       2.0
+
+set lane_width  [master_width $lane_master]
+set lane_height [master_height $lane_master]
+set lane_pitch  [snap_to [expr {$lane_width + $channel}] $lane_grid ceil]
+set core_margin [snap_to 1.08 $lane_grid ceil]
+set width       [snap_sites [expr {3 * $lane_pitch + $lane_width}] ceil]
+set die_width   [expr {$width + 2 * $core_margin}]
+set height      [snap_rows [expr {$die_width / $aspect - 2 * $core_margin}]]
+set die_height  [expr {$height + 2 * $core_margin}]
+set spine       [expr {$height - 2 * $lane_height}]
+if {$spine < 30.0} {
+  error "floorplan: the spine is $spine um high, too low for the top's cells and buses"
+}
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal [join $routing_layers -]
+
+# The core snaps to whole rows, so the spine follows from the core as made.
+set core        [$block getCoreArea]
+set core_x      [expr {[$core xMin] / double($dbu)}]
+set core_y      [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+set spine       [expr {$core_top - $core_y - 2 * $lane_height}]
+set spine_south [expr {$core_y + $lane_height}]
+set spine_north [expr {$core_top - $lane_height}]
+puts [format "floorplan: die %.2f x %.2f um, lanes %.2f x %.2f um, spine %.2f um" \
+  $die_width $die_height $lane_width $lane_height $spine]
+
+# ---------------------------------------------------------------------------
+# Lanes
+# ---------------------------------------------------------------------------
+# Lanes 0 to 3 form the north row west to east as placed (R0), lanes 4 to 7
+# the south row mirrored (MX), so every lane's port edge faces the spine.
+for {set column 0} {$column < 4} {incr column} {
+  set x [format %.3f [expr {$core_x + $column * $lane_pitch}]]
+  place_macro -macro_name [find_macro $lane_master "^u_lane$column\$"] \
+    -location [list $x [expr {$core_top - $lane_height}]] -orientation R0 -exact
+  place_macro -macro_name [find_macro $lane_master "^u_lane[expr {$column + 4}]\$"] \
+    -location [list $x $core_y] -orientation MX -exact
+}
+fix_macros
+
+# ---------------------------------------------------------------------------
+# Rows, channels and taps
+# ---------------------------------------------------------------------------
+# The channels between lanes carry wires only: a horizontal halo as wide as
+# a channel leaves no rows in them, and the spine keeps its rows up to
+# 1.08 um from each lane.
+set halo 1.08
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x [expr {$lane_pitch - $lane_width}] -halo_width_y $halo
+
+# ---------------------------------------------------------------------------
+# Spine regions
+# ---------------------------------------------------------------------------
+# The west end of the spine is kept for the ECO's register slice and its
+# spare flops: a fence that no cell of the base design joins. The
+# merger's skid registers sit just east of it, beside the ingest pins, and
+# the transcript's port registers at the east end, beside their pins, since
+# the final budget leaves 350 ps from pin to register.
+set spare_width 20.0
+set port_width  15.0
+
+set spare_east [expr {$core_x + $spare_width}]
+set spares [odb::dbRegion_create $block eco_spares]
+$spares setRegionType EXCLUSIVE
+odb::dbBox_create $spares \
+  [expr {round($core_x * $dbu)}] [expr {round(($spine_south + $halo) * $dbu)}] \
+  [expr {round($spare_east * $dbu)}] [expr {round(($spine_north - $halo) * $dbu)}]
+odb::dbGroup_create $spares eco_spares
+
+proc port_region {name west east patterns} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region \
+    [expr {round($west * $::dbu)}] [expr {round(($::spine_south + $::halo) * $::dbu)}] \
+    [expr {round($east * $::dbu)}] [expr {round(($::spine_north - $::halo) * $::dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$::block getInsts] {
+    set path [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $path]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "port_region: $name matches no instance"
+  }
+  puts "port_region: $name holds $members registers"
+}
+
+port_region ingest_ports $spare_east [expr {$spare_east + $port_width}] {
+  {^u_ingest\..*u_buffer\.}
+}
+port_region transcript_ports [expr {$core_right - $port_width}] $core_right {
+  {^u_chal_bcast\.(port_|ready_q)}
+  {^u_reduce\.out_}
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# Ingest and the core clock and reset on the west edge, transcript on the
+# east edge, both within the spine's height. Ring pins on the north edge
+# over the middle lanes and their channel, routed down on M7. Test pins on
+# the south edge, where the lanes' chains end.
+set spine_low  [expr {$spine_south + $halo}]
+set spine_high [expr {$spine_north - $halo}]
+set north_from [expr {$core_x + $lane_pitch}]
+set north_to   [expr {$core_x + 2 * $lane_pitch + $lane_width}]
+
+set_io_pin_constraint -region left:$spine_low-$spine_high \
+  -pin_names [concat [get_ports in_*] [get_ports {core_clk core_rst_n}]]
+set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [get_ports tr_*]
+set_io_pin_constraint -region top:$north_from-$north_to -pin_names [get_ports ring_*]
+set_io_pin_constraint -region bottom:* -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# ---------------------------------------------------------------------------
+# Scan flops and checks
+# ---------------------------------------------------------------------------
+source flow/common/scan_replace.tcl
+source flow/common/check_macros.tcl
+
+write_settings $stage_dir/settings.json [dict create \
+  level $level aspect $aspect channel_um [expr {$lane_pitch - $lane_width}] halo_um $halo spine_um $spine \
+  spare_um $spare_width routing_layers $routing_layers]
+write_db $stage_dir/floorplan.odb

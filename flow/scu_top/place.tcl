@@ -1,0 +1,39 @@
+# ---------------------------------------------------------------------------
+# place.tcl: top placement, scan stitching and design repair
+# ---------------------------------------------------------------------------
+source flow/common/setup.tcl
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+# The spine holds the top's cells at about a third of its room, so a target
+# density of 0.6 keeps the buses short without crowding the spine.
+set density 0.60
+
+global_placement -timing_driven -density $density -skip_io
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+source flow/common/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $density -skip_io
+
+# ---------------------------------------------------------------------------
+# Repair and legal placement
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+source flow/common/check_macros.tcl
+source flow/common/check_supply.tcl
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+source flow/common/place_reports.tcl
+
+write_db      $stage_dir/place.odb
+write_def     $stage_dir/place.def
+write_verilog $stage_dir/place.v

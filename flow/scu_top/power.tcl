@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# power.tcl: top supply mesh on M8 and M9 down to the lanes
+# ---------------------------------------------------------------------------
+source flow/common/setup.tcl
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Block grid
+# ---------------------------------------------------------------------------
+# The supply pins are the M9 straps. M8 and M9 form the mesh, M7 straps
+# take it down over every lane and the spine, and the spine's cells have
+# the lane grid's own M1/M2 rails and M5/M6 straps under it. Via cut
+# pitches of 0.078 um (V6) and 0.114 um (V8) keep the deck's spacing,
+# which pdngen's default arrays break.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.320 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 4.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------------------
+# Lane grid
+# ---------------------------------------------------------------------------
+# Each lane's supply pins are its M6 straps, which the M7 straps cross.
+define_pdn_grid -name lanes -macro -cells scu_lane -orient {R0 MX} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+source flow/common/check_supply.tcl
+write_db $stage_dir/power.odb
