@@ -3,8 +3,9 @@
 // ---------------------------------------------------------------------------
 package scu_pkg;
 
-  // Sizing parameter: base multipliers per lane (accepted 2 or 3)
-  localparam int LANE_MULTIPLIERS   = 3;
+  // Base multipliers per lane, accepted 2 or 3; 2 gives the synthesized
+  // lane nearest its cell estimate
+  localparam int LANE_MULTIPLIERS   = 2;
   localparam int FINISH_MULTIPLIERS = 2;
 
   // Field widths

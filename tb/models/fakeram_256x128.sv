@@ -1,0 +1,26 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x128.sv: behavioural model of the 256x128 SRAM macro
+// ---------------------------------------------------------------------------
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // The kit's model ORs a write into the old word and drives X on rd_out while
+  // ce_in is low. This model replaces the word and holds the last read instead.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
