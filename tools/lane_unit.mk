@@ -14,9 +14,10 @@ lane-unit:
 	mkdir -p $(LANE_UNIT_BUILD)
 	$(SIM_TOOL) sim -f $(LANE_UNIT_FILES) --top scu_lane_unit_tb --threads 4 \
 	  | tee $(LANE_UNIT_BUILD)/lane_unit.log
-	tail -1 $(LANE_UNIT_BUILD)/lane_unit.log | grep -q "BENCH PASS"
+	grep -q "^BENCH PASS" $(LANE_UNIT_BUILD)/lane_unit.log
+	! grep -q "BENCH FAIL" $(LANE_UNIT_BUILD)/lane_unit.log
 
-# 200 short random segments at n = 12 to 20
+# 200 random segments at n = 4 to 20, most of them short
 lane-unit-stress:
 	mkdir -p $(LANE_UNIT_BUILD)
 	$(SIM_TOOL) sim -f $(LANE_UNIT_FILES) --top scu_lane_unit_tb --threads 4 +stress +seed=$(or $(SEED),1) \
@@ -30,7 +31,7 @@ lane-unit-ext-mul:
 	for m in 1 2 3; do \
 	  $(SIM_TOOL) sim $(EXT_MUL_FILES) --top scu_ext_mul_tb -G MULTIPLIERS=$$m \
 	    | tee $(LANE_UNIT_BUILD)/ext_mul_$$m.log; \
-	  tail -1 $(LANE_UNIT_BUILD)/ext_mul_$$m.log | grep -q "BENCH PASS" || exit 1; \
+	  grep -q "^BENCH PASS" $(LANE_UNIT_BUILD)/ext_mul_$$m.log || exit 1; \
 	done
 
 # The same lane test list in Verilator, the sign-off simulator
@@ -38,4 +39,5 @@ lane-unit-verilator:
 	verilator --binary --timing -j 4 -Wno-fatal --top-module scu_lane_unit_tb \
 	  -Mdir $(LANE_UNIT_BUILD)/obj_lane -f $(LANE_UNIT_FILES)
 	$(LANE_UNIT_BUILD)/obj_lane/Vscu_lane_unit_tb | tee $(LANE_UNIT_BUILD)/lane_unit_verilator.log
-	tail -1 $(LANE_UNIT_BUILD)/lane_unit_verilator.log | grep -q "BENCH PASS"
+	grep -q "^BENCH PASS" $(LANE_UNIT_BUILD)/lane_unit_verilator.log
+	! grep -q "BENCH FAIL" $(LANE_UNIT_BUILD)/lane_unit_verilator.log
