@@ -1,0 +1,23 @@
+// ---------------------------------------------------------------------------
+// scu_sync.sv: two-flop synchronizer
+// ---------------------------------------------------------------------------
+module scu_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // These flops carry no reset, because the reset itself passes through them.
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  always_ff @(posedge clk) begin
+    stage1_q <= d;
+    stage2_q <= stage1_q;
+  end
+
+  assign q = stage2_q;
+
+endmodule
