@@ -70,7 +70,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # into the logic that reads them, they would let the reset pins reach the
 # ports in the functional mode, whose case analysis no longer cuts them.
 if {$level eq "scu_top"} {
-  set_dont_touch [get_nets {u_core_reset.rst_n_out u_ring_reset.rst_n_out}]
+  set_dont_touch [get_nets {u_core_reset.port_rst_n u_core_reset.logic_rst_n u_ring_reset.logic_rst_n}]
 }
 
 synthesize -stages $out_dir/stages
