@@ -170,8 +170,19 @@ counts: $(LANE)/synth/scu_lane.v
 # ---------------------------------------------------------------------------
 # Synthesis and the lane through placement, its constraints in every mode,
 # macros, supplies, floorplan rules and the equivalence of the placed
-# netlist with the RTL.
-ci-flow: place-lane ci-checks check-floorplan test-checks equivalence-lane
+# netlist with the RTL. Every check runs even after one fails, with one
+# result line each, and the target fails if any of them did.
+CI_FLOW_CHECKS := place-lane ci-checks check-floorplan test-checks equivalence-lane
+
+ci-flow:
+	@failed=""; \
+	for check in $(CI_FLOW_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
+	  echo "$$result  ci-flow $$check, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  ci-flow:$$failed"; exit 1; fi; \
+	echo "PASS  ci-flow"
 
 CHECK_MODES  := flow func shift capture
 
@@ -221,3 +232,9 @@ equivalence-lane: $(LANE)/place/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Every check of a landing
+ci:
+	scripts/ci.sh
+
+.PHONY: ci

@@ -29,9 +29,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # Every lane port has a register on both sides, so a lane boundary costs one
 # cycle and shares no budget. The lane keeps 350 ps for the wire between its
 # pin and its port register; the top's register gets 650 ps, because the
-# long wires lie in the spine and the channels.
+# long wires lie in the spine and the channels. lane_id is tied at the top,
+# but as a port it takes the same budget.
 set core_edge [at_mean_arrival core_clk]
-set down_bus  [get_ports {core_rst_n dn_*}]
+set down_bus  [get_ports {core_rst_n lane_id* dn_*}]
 set up_bus    [get_ports up_*]
 
 set_input_delay  {*}$core_edge -max 650 $down_bus
@@ -39,18 +40,16 @@ set_input_delay  {*}$core_edge -min 0   $down_bus
 set_output_delay {*}$core_edge -max 650 $up_bus
 set_output_delay {*}$core_edge -min 0   $up_bus
 
-# The top ties lane_id to a constant, so it arrives with the clock edge.
-set_input_delay  {*}$core_edge 0 [get_ports lane_id*]
-
 # ---------------------------------------------------------------------------
 # Scan (core_clk)
 # ---------------------------------------------------------------------------
-set_input_delay  {*}$core_edge -max 500 [get_ports scan_in*]
-set_input_delay  {*}$core_edge -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 500 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0   [get_ports scan_out*]
+# The scan ports take the bus budget as well. scan_in reaches only the SI pin
+# of its chain's first flop and scan_out only the last flop's QN, both
+# stitched next to the port edge.
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
 
-# scan_en changes only between shift and capture, test cycles apart. Where
-# the flow leaves it free, it starts at the edge, so that its tree to every
-# scan flop has the whole period.
-set_input_delay  {*}$core_edge 0 [get_ports scan_en]
+set_input_delay  {*}$core_edge -max 650 $scan_inputs
+set_input_delay  {*}$core_edge -min 0   $scan_inputs
+set_output_delay {*}$core_edge -max 650 $scan_outputs
+set_output_delay {*}$core_edge -min 0   $scan_outputs

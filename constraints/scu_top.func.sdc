@@ -24,17 +24,30 @@ source constraints/scu_common.sdc
 # ---------------------------------------------------------------------------
 # Ring and core crossings
 # ---------------------------------------------------------------------------
-# The clocks are asynchronous. Each crossing is a two-flop synchronizer or a
-# word held stable by the ring/core toggle handshake until its synchronized
-# toggle arrives, so each register-to-register path between the domains is
-# bounded to one core period, from the launching register, and has no hold
-# check. Ports keep their own budgets.
-set ring_registers [all_registers -clock ring_clk]
-set core_registers [all_registers -clock core_clk]
-set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to $core_registers
-set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $ring_registers
-set_false_path -hold -from $ring_registers -to $core_registers
-set_false_path -hold -from $core_registers -to $ring_registers
+# The clocks are asynchronous, and two kinds of path cross between them. A
+# toggle or a reset state enters the first stage of a two-flop synchronizer
+# in the other domain. A held word (launch size and segment number towards
+# the core, the status snapshot towards the ring) is read only after its
+# toggle has passed such a synchronizer, and stays unchanged until the
+# toggle is echoed. Each of these paths is bounded to one core period from
+# its launching register and has no hold check. Any other path between the
+# clocks is timed as usual.
+set ring_registers   [all_registers -clock ring_clk]
+set core_registers   [all_registers -clock core_clk]
+set core_sync_inputs [get_pins {u_ctrl.u_*_sync.stage1_q*/D}]
+set ring_sync_inputs [get_pins {u_ring.u_*_sync.stage1_q*/D}]
+set launch_words     [get_cells {u_ring.launch_size_q* u_ring.launch_segment_q*}]
+set status_words     [get_cells u_ctrl.snapshot_q*]
+
+# Synchronizer inputs and held words: one core period, no hold check
+set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to $core_sync_inputs
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $ring_sync_inputs
+set_max_delay 1000 -ignore_clock_latency -from $launch_words   -to $core_registers
+set_max_delay 1000 -ignore_clock_latency -from $status_words   -to $ring_registers
+set_false_path -hold -from $ring_registers -to $core_sync_inputs
+set_false_path -hold -from $core_registers -to $ring_sync_inputs
+set_false_path -hold -from $launch_words   -to $core_registers
+set_false_path -hold -from $status_words   -to $ring_registers
 
 set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
@@ -54,10 +67,16 @@ set_false_path -hold -from $reset_pins -to [get_pins *_reset.u_sync.stage1_q*/D]
 # Past the synchronizers the pins reach the design only through the test
 # multiplexers, whose select test_mode holds at 0 here. Synthesis builds
 # each multiplexer of plain gates, which the case analysis does not cut,
-# so these paths are cut by name.
+# so these paths are cut at the multiplexers' outputs. Synthesis keeps
+# their nets by name. The ring's synchronizer has no tree stage, so its
+# two outputs are one net.
 if {![info exists ::scu_scan_controls_free]} {
-  set_false_path -from [get_ports core_rst_n] -through [get_nets u_core_reset.rst_n_out]
-  set_false_path -from [get_ports ring_rst_n] -through [get_nets u_ring_reset.rst_n_out]
+  set core_reset_nets [get_nets {u_core_reset.port_rst_n u_core_reset.logic_rst_n}]
+  set ring_reset_nets [get_nets u_ring_reset.logic_rst_n]
+  set core_reset_muxes [get_pins -of_objects $core_reset_nets -filter "direction == output"]
+  set ring_reset_muxes [get_pins -of_objects $ring_reset_nets -filter "direction == output"]
+  set_false_path -from [get_ports core_rst_n] -through $core_reset_muxes
+  set_false_path -from [get_ports ring_rst_n] -through $ring_reset_muxes
 }
 
 # ---------------------------------------------------------------------------
@@ -96,18 +115,21 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # ---------------------------------------------------------------------------
 # Test, south edge
 # ---------------------------------------------------------------------------
-# Chain 71 holds the ring_clk flops of the top, every other chain core_clk
-# flops.
+# The last chain holds the ring_clk flops of the top, every other chain
+# core_clk flops, so the chain count comes from the port width.
+set chains     [llength [get_ports {scan_in[*]}]]
+set ring_chain [expr {$chains - 1}]
+
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in  scan_in\[$chain\]
   lappend core_scan_out scan_out\[$chain\]
 }
 set core_scan_inputs  [get_ports $core_scan_in]
 set core_scan_outputs [get_ports $core_scan_out]
-set ring_scan_input   [get_ports {scan_in[71]}]
-set ring_scan_output  [get_ports {scan_out[71]}]
+set ring_scan_input   [get_ports scan_in\[$ring_chain\]]
+set ring_scan_output  [get_ports scan_out\[$ring_chain\]]
 
 set_input_delay  {*}$core_edge -max 500 $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0   $core_scan_inputs
@@ -122,25 +144,3 @@ set_output_delay {*}$ring_edge -min 0   $ring_scan_output
 # Where the flow leaves them free, they start at the edge, so that their
 # trees to every scan flop and reset multiplexer have the whole period.
 set_input_delay  {*}$core_edge 0 [get_ports {test_mode scan_en}]
-
-# The tester drives the scan ports at the 10 ns test clock. With scan_en
-# low they reach only the deselected SI pins, and scan_out reads the last
-# flop of each chain, so they keep ten core periods in every use.
-set_multicycle_path 10 -setup -from [get_ports scan_in[*]]
-set_multicycle_path 9  -hold  -from [get_ports scan_in[*]]
-set_multicycle_path 10 -setup -to   [get_ports scan_out[*]]
-set_multicycle_path 9  -hold  -to   [get_ports scan_out[*]]
-
-# ---------------------------------------------------------------------------
-# Layout flow only
-# ---------------------------------------------------------------------------
-# With test_mode and scan_en free, the tester's paths from the test
-# controls, and from the reset pins past the test multiplexers, would be
-# timed at the core clock. The tester drives them at the 10 ns test clock
-# and holds the controls for whole test phases, so the flow gives them ten
-# core periods.
-if {[info exists ::scu_scan_controls_free]} {
-  set test_inputs [get_ports {test_mode scan_en core_rst_n ring_rst_n}]
-  set_multicycle_path 10 -setup -from $test_inputs
-  set_multicycle_path 9  -hold  -from $test_inputs
-}

@@ -24,17 +24,30 @@ source constraints/scu_common.sdc
 # ---------------------------------------------------------------------------
 # Ring and core crossings
 # ---------------------------------------------------------------------------
-# The clocks are asynchronous. Each crossing is a two-flop synchronizer or a
-# word held stable by the ring/core toggle handshake until its synchronized
-# toggle arrives, so each register-to-register path between the domains is
-# bounded to one core period, from the launching register, and has no hold
-# check. Ports keep their own budgets.
-set ring_registers [all_registers -clock ring_clk]
-set core_registers [all_registers -clock core_clk]
-set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to $core_registers
-set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $ring_registers
-set_false_path -hold -from $ring_registers -to $core_registers
-set_false_path -hold -from $core_registers -to $ring_registers
+# The clocks are asynchronous, and two kinds of path cross between them. A
+# toggle or a reset state enters the first stage of a two-flop synchronizer
+# in the other domain. A held word (launch size and segment number towards
+# the core, the status snapshot towards the ring) is read only after its
+# toggle has passed such a synchronizer, and stays unchanged until the
+# toggle is echoed. Each of these paths is bounded to one core period from
+# its launching register and has no hold check. Any other path between the
+# clocks is timed as usual.
+set ring_registers   [all_registers -clock ring_clk]
+set core_registers   [all_registers -clock core_clk]
+set core_sync_inputs [get_pins {u_ctrl.u_*_sync.stage1_q*/D}]
+set ring_sync_inputs [get_pins {u_ring.u_*_sync.stage1_q*/D}]
+set launch_words     [get_cells {u_ring.launch_size_q* u_ring.launch_segment_q*}]
+set status_words     [get_cells u_ctrl.snapshot_q*]
+
+# Synchronizer inputs and held words: one core period, no hold check
+set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to $core_sync_inputs
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $ring_sync_inputs
+set_max_delay 1000 -ignore_clock_latency -from $launch_words   -to $core_registers
+set_max_delay 1000 -ignore_clock_latency -from $status_words   -to $ring_registers
+set_false_path -hold -from $ring_registers -to $core_sync_inputs
+set_false_path -hold -from $core_registers -to $ring_sync_inputs
+set_false_path -hold -from $launch_words   -to $core_registers
+set_false_path -hold -from $status_words   -to $ring_registers
 
 set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
@@ -85,18 +98,21 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # ---------------------------------------------------------------------------
 # Test, south edge
 # ---------------------------------------------------------------------------
-# Chain 71 holds the ring_clk flops of the top, every other chain core_clk
-# flops.
+# The last chain holds the ring_clk flops of the top, every other chain
+# core_clk flops, so the chain count comes from the port width.
+set chains     [llength [get_ports {scan_in[*]}]]
+set ring_chain [expr {$chains - 1}]
+
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in  scan_in\[$chain\]
   lappend core_scan_out scan_out\[$chain\]
 }
 set core_scan_inputs  [get_ports $core_scan_in]
 set core_scan_outputs [get_ports $core_scan_out]
-set ring_scan_input   [get_ports {scan_in[71]}]
-set ring_scan_output  [get_ports {scan_out[71]}]
+set ring_scan_input   [get_ports scan_in\[$ring_chain\]]
+set ring_scan_output  [get_ports scan_out\[$ring_chain\]]
 
 set_input_delay  {*}$core_edge -max 500 $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0   $core_scan_inputs
