@@ -15,6 +15,7 @@
     "rtl/scu_m31_mul.sv",
     "rtl/scu_pair_scan.sv",
     "rtl/scu_reduce.sv",
+    "rtl/scu_reset_copy.sv",
     "rtl/scu_reset_sync.sv",
     "rtl/scu_ring.sv",
     "rtl/scu_skid_buffer.sv",

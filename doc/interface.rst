@@ -36,8 +36,8 @@ ring_out_valid             out   1      ring_clk   flit valid
 ring_out_data              out   48     ring_clk   flit
 test_mode                  in    1                 0 in func mode, 1 in shift and capture
 scan_en                    in    1                 scan shift enable
-scan_in                    in    72                scan chain inputs
-scan_out                   out   72                scan chain outputs, tied to 0 in the RTL
+scan_in                    in    152               scan chain inputs
+scan_out                   out   152               scan chain outputs, tied to 0 in the RTL
 =========================  ====  =====  =========  =========================================
 
 Chain k of ``scan_in`` and ``scan_out`` is chain k of the specification,
@@ -371,7 +371,7 @@ Port                During the reset of its domain                After the rese
 ==================  ============================================  ==========================================
 ``in_*_tready``     0 from the edge at which the reset takes      0 until the next start. Each stream is
                     effect. Beats already accepted are lost.      then skipped to its header (section 2.2).
-tr_chal_tready      0                                             1 from the third rising edge that samples
+tr_chal_tready      0                                             1 from the fourth rising edge that samples
                                                                   core_rst_n high, at the latest
 tr_eval_tvalid      0, and a beat not yet accepted is lost        0 until round 1 of a new segment
 ring_out_valid      0, and flits in flight or arriving are lost   The flit arriving in the first cycle is
@@ -425,8 +425,8 @@ up_data        out   248    kind 0: [123:0] s(0), [247:124] s(2); kind 1: [123:0
 up_count       out   9      current list count
 up_busy        out   1      segment in progress
 scan_en        in    1      clock gates' test enable
-scan_in        in    8      lane scan chain inputs
-scan_out       out   8      lane scan chain outputs, tied to 0 in the RTL
+scan_in        in    16     lane scan chain inputs
+scan_out       out   16     lane scan chain outputs, tied to 0 in the RTL
 =============  ====  =====  ==================================================================
 
 6.2 Commands

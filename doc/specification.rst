@@ -390,6 +390,8 @@ Finisher             ``scu_finish``      rounds m + 1 to n and the final bind, w
                                          ``FINISH_MULTIPLIERS`` (2) base multipliers
 Register ring        ``scu_ring``        ring_clk registers, crossings to and from core_clk
 Reset synchronizers  ``scu_reset_sync``  one per reset port, built on ``scu_sync``
+Reset copies         ``scu_reset_copy``  registered core reset for the port edges and for
+                                         each region of the register tree
 ===================  ==================  =====================================================
 
 6.2 Lane
@@ -491,11 +493,24 @@ While asserted, the synchronized reset holds every ready and valid output of
 its domain at 0 and resets every other flop of the domain synchronously. The
 gated outputs are ``in_a_tready``, ``in_b_tready``, ``in_c_tready``,
 ``tr_chal_tready`` and ``tr_eval_tvalid`` for the core and ``ring_out_valid``
-for the ring. Transfers that complete at edges before the reset takes effect
-are accepted normally and then lost with the reset. The lane registers the
-top's synchronized reset once more, so lane flops are reset one edge after the
-top's. In test mode (test_mode = 1) the synchronizer is bypassed and the reset
-follows the pin, so its flops stay off the scan chains.
+for the ring. The ring's synchronizer gates its output directly.
+
+The core's synchronizer output crosses the whole block, so it is registered
+again before use. One flop at the west edge gates the ingest ports and one at
+the east edge the transcript ports, which therefore close at the third rising
+edge that samples core_rst_n low and open at the third that samples it high.
+The register tree takes a stage of its own and then one fan-out flop for each
+region (merger and control, spine bus, challenge port, reducer, finisher and
+each lane column), so the top's flops are reset at the fifth rising edge that
+samples the pin low. The lane registers its reset once more, so lane flops are
+reset one edge after the top's. ``tr_chal_tready`` rises at the fourth edge
+that samples the pin high, the edge at which the register tree releases.
+Transfers that complete at edges before the ports close are accepted normally
+and then lost with the reset.
+
+In test mode (test_mode = 1) the synchronizer is bypassed and its outputs
+follow the pin, so its flops stay off the scan chains. The port and fan-out
+flops are scanned, and in test mode they follow the pin one edge later.
 
 7.3 Minimum reset lengths
 -------------------------
@@ -518,8 +533,9 @@ Total                                                                   4 core_c
                                                                         6 ring_clk
 ======================================================================  ===============
 
-The top's flops are reset at the first edge after assertion and the lanes' at
-the second, well within this time. The steps for ring_rst_n are given in the
+The core's ports close one edge after the synchronizer output falls, the top's
+flops are reset two edges later and the lanes' three edges later, well within
+this time, and the release is delayed by the same edges. The steps for ring_rst_n are given in the
 table below.
 
 ======================================================================  ===============
@@ -589,17 +605,17 @@ OCV.
 
 The design has full scan with clock gating. Flops are swapped to SDFH scan
 flops after the floorplan and stitched by location after global placement,
-within each level. The 72 chains are numbered as in the table below, and each
+within each level. The 152 chains are numbered as in the table below, and each
 chain holds flops of one clock domain only. A lockup latch (DLLx1) is used
 only where this cannot hold.
 
-=============  ==================  ======================
-Chains         Level               Clock domain
-=============  ==================  ======================
-8k to 8k + 7   lane k (0 to 7)     core_clk
-64 to 70       top                 core_clk
-71             top                 ring_clk
-=============  ==================  ======================
+===============  ==================  ======================
+Chains           Level               Clock domain
+===============  ==================  ======================
+16k to 16k + 15  lane k (0 to 7)     core_clk
+128 to 150       top                 core_clk
+151              top                 ring_clk
+===============  ==================  ======================
 
 No chain holds more than 1,000 flops, the ECO spares of section 12 included,
 so a load takes at most 10 us at 100 MHz. Clock gates take ``scan_en`` on

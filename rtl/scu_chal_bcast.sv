@@ -7,6 +7,7 @@ module scu_chal_bcast
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // Transcript challenge port
   input  logic [123:0] tr_chal_tdata,
@@ -37,8 +38,9 @@ module scu_chal_bcast
   assign accept          = tr_chal_tvalid & tr_chal_tready;
   assign challenge_taken = accept & round_open;
 
-  // The ready flop follows the port reset, so tr_chal_tready rises in the
-  // cycle after the synchronizer releases, one cycle ahead of the other flops.
+  // The ready flop follows the east port copy of the reset, so
+  // tr_chal_tready rises at the edge at which the register tree releases and
+  // the first challenge it takes meets registers out of reset.
   always_ff @(posedge core_clk) begin
     if (!port_rst_n) begin
       ready_q <= 1'b0;
@@ -77,13 +79,27 @@ module scu_chal_bcast
     if (!core_rst_n) begin
       mid_lane_q   <= 1'b0;
       mid_finish_q <= 1'b0;
-      mid_data_q   <= 124'd0;
     end else begin
       mid_lane_q   <= port_lane_q;
       mid_finish_q <= port_finish_q;
-      if (port_lane_q || port_finish_q) begin
-        mid_data_q <= canonical;
-      end
+    end
+  end
+
+  logic mid_clock;
+
+  scu_clock_gate u_gate_mid (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (port_lane_q || port_finish_q),
+    .test_enable (scan_en),
+    .gated_clk   (mid_clock)
+  );
+
+  always_ff @(posedge mid_clock) begin
+    if (!core_rst_n) begin
+      mid_data_q <= 124'd0;
+    end else begin
+      mid_data_q <= canonical;
     end
   end
 

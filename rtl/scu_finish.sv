@@ -147,21 +147,37 @@ module scu_finish
     endcase
   end
 
+  logic request_clock;
+
+  scu_clock_gate u_gate_request (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (load_operands),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    if (!core_rst_n) begin
+      request_a_q <= 124'd0;
+      request_b_q <= 124'd0;
+    end else begin
+      request_a_q <= operand_a;
+      request_b_q <= operand_b;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       request_valid_q <= 1'b0;
-      request_a_q     <= 124'd0;
-      request_b_q     <= 124'd0;
       request_tag_q   <= '0;
-      sent_q      <= 2'd0;
-      returned_q    <= 2'd0;
+      sent_q          <= 2'd0;
+      returned_q      <= 2'd0;
     end else begin
       if (load_operands) begin
         request_valid_q <= 1'b1;
-        request_a_q     <= operand_a;
-        request_b_q     <= operand_b;
         request_tag_q   <= sent_q;
-        sent_q      <= sent_q + 2'd1;
+        sent_q          <= sent_q + 2'd1;
       end else if (request_ready) begin
         request_valid_q <= 1'b0;
       end
@@ -258,11 +274,29 @@ module scu_finish
   logic [1:0]   sum_table_q;
   logic [1:0]   sum_pair_q;
 
+  logic add_clock;
+
+  scu_clock_gate u_gate_add (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (add_request),
+    .test_enable (scan_en),
+    .gated_clk   (add_clock)
+  );
+
+  always_ff @(posedge add_clock) begin
+    if (!core_rst_n) begin
+      add_a_q <= 124'd0;
+      add_b_q <= 124'd0;
+    end else begin
+      add_a_q <= request_a;
+      add_b_q <= request_b;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       add_valid_q    <= 1'b0;
-      add_a_q        <= 124'd0;
-      add_b_q        <= 124'd0;
       add_subtract_q <= 1'b0;
       add_target_q   <= 3'd0;
       add_table_q    <= 2'd0;
@@ -270,8 +304,6 @@ module scu_finish
     end else begin
       add_valid_q <= add_request;
       if (add_request) begin
-        add_a_q        <= request_a;
-        add_b_q        <= request_b;
         add_subtract_q <= request_subtract;
         add_target_q   <= request_target;
         add_table_q    <= request_table;
@@ -288,17 +320,33 @@ module scu_finish
   );
 
   // The sum is registered before it fans out to its destination
+  logic sum_clock;
+
+  scu_clock_gate u_gate_sum (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (add_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    if (!core_rst_n) begin
+      sum_q <= 124'd0;
+    end else begin
+      sum_q <= adder_sum;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       sum_valid_q  <= 1'b0;
-      sum_q        <= 124'd0;
       sum_target_q <= 3'd0;
       sum_table_q  <= 2'd0;
       sum_pair_q   <= 2'd0;
     end else begin
       sum_valid_q <= add_valid_q;
       if (add_valid_q) begin
-        sum_q        <= adder_sum;
         sum_target_q <= add_target_q;
         sum_table_q  <= add_table_q;
         sum_pair_q   <= add_pair_q;
@@ -312,83 +360,216 @@ module scu_finish
   // ---------------------------------------------------------------------------
   // Step results
   // ---------------------------------------------------------------------------
-  always_ff @(posedge core_clk) begin
+  // The running sums clear at the start of each finisher round
+  logic       clear_sums;
+  logic [3:0] result_write;
+  logic [3:0] result_clock;
+
+  assign clear_sums      = state_q == STATE_WEIGHT_SUM;
+  assign result_write[0] = !clear_sums && sum_valid_q && sum_target_q == TO_G0;
+  assign result_write[1] = !clear_sums && sum_valid_q && sum_target_q == TO_G2;
+  assign result_write[2] = clear_sums || (sum_valid_q && sum_target_q == TO_SUM0);
+  assign result_write[3] = clear_sums || (sum_valid_q && sum_target_q == TO_SUM2);
+
+  for (genvar index = 0; index < 4; index++) begin : g_result_gate
+    scu_clock_gate u_gate (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .enable      (result_write[index]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clock[index])
+    );
+  end
+
+  always_ff @(posedge result_clock[0]) begin
     if (!core_rst_n) begin
-      g0_q   <= 124'd0;
-      g2_q   <= 124'd0;
-      sum0_q <= 124'd0;
-      sum2_q <= 124'd0;
-    end else if (state_q == STATE_WEIGHT_SUM) begin
-      sum0_q <= 124'd0;
-      sum2_q <= 124'd0;
-    end else if (sum_valid_q) begin
-      case (sum_target_q)
-        TO_G0:   g0_q   <= sum_q;
-        TO_G2:   g2_q   <= sum_q;
-        TO_SUM0: sum0_q <= sum_q;
-        TO_SUM2: sum2_q <= sum_q;
-        default: begin
-        end
-      endcase
+      g0_q <= 124'd0;
+    end else begin
+      g0_q <= sum_q;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge result_clock[1]) begin
+    if (!core_rst_n) begin
+      g2_q <= 124'd0;
+    end else begin
+      g2_q <= sum_q;
+    end
+  end
+
+  always_ff @(posedge result_clock[2]) begin
+    if (!core_rst_n || clear_sums) begin
+      sum0_q <= 124'd0;
+    end else begin
+      sum0_q <= sum_q;
+    end
+  end
+
+  always_ff @(posedge result_clock[3]) begin
+    if (!core_rst_n || clear_sums) begin
+      sum2_q <= 124'd0;
+    end else begin
+      sum2_q <= sum_q;
+    end
+  end
+
+  logic challenge_clock;
+
+  scu_clock_gate u_gate_challenge (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (chal_valid && state_q == STATE_CHALLENGE),
+    .test_enable (scan_en),
+    .gated_clk   (challenge_clock)
+  );
+
+  always_ff @(posedge challenge_clock) begin
     if (!core_rst_n) begin
       challenge_q <= 124'd0;
-    end else if (chal_valid && state_q == STATE_CHALLENGE) begin
+    end else begin
       challenge_q <= chal_data;
     end
   end
 
-  // Pair operands
-  always_ff @(posedge core_clk) begin
+  // Pair operands, read from the store and later replaced by sums
+  logic       read_pair;
+  logic [2:0] twice_write;
+  logic [2:0] difference_write;
+  logic       low_clock;
+  logic [2:0] high_clock;
+  logic [2:0] difference_clock;
+
+  assign read_pair = (state_q == STATE_READ) && !adds_pending;
+
+  scu_clock_gate u_gate_low (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (read_pair),
+    .test_enable (scan_en),
+    .gated_clk   (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
     if (!core_rst_n) begin
-      low_q        <= '0;
-      high_q       <= '0;
-      difference_q <= '0;
-      weight_q     <= 124'd0;
+      low_q    <= '0;
+      weight_q <= 124'd0;
     end else begin
-      if (state_q == STATE_READ && !adds_pending) begin
-        weight_q <= value_q[TABLE_W][pair_q];
-        for (int table_index = 0; table_index < 3; table_index++) begin
-          low_q[table_index]  <= value_q[table_index][{pair_q, 1'b0}];
-          high_q[table_index] <= value_q[table_index][{pair_q, 1'b1}];
-        end
-      end
-      if (sum_valid_q && sum_target_q == TO_DIFFERENCE) begin
-        difference_q[sum_table_q] <= sum_q;
-      end
-      if (sum_valid_q && sum_target_q == TO_TWICE) begin
-        high_q[sum_table_q] <= sum_q;
+      weight_q <= value_q[TABLE_W][pair_q];
+      for (int table_index = 0; table_index < 3; table_index++) begin
+        low_q[table_index] <= value_q[table_index][{pair_q, 1'b0}];
       end
     end
+  end
+
+  for (genvar table_index = 0; table_index < 3; table_index++) begin : g_operand
+    assign twice_write[table_index]      = sum_valid_q && sum_target_q == TO_TWICE && sum_table_q == table_index;
+    assign difference_write[table_index] = sum_valid_q && sum_target_q == TO_DIFFERENCE && sum_table_q == table_index;
+
+    scu_clock_gate u_gate_high (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .enable      (read_pair || twice_write[table_index]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clock[table_index])
+    );
+
+    logic [123:0] high_value_q;
+    logic [123:0] difference_value_q;
+
+    always_ff @(posedge high_clock[table_index]) begin
+      if (!core_rst_n) begin
+        high_value_q <= 124'd0;
+      end else if (twice_write[table_index]) begin
+        high_value_q <= sum_q;
+      end else begin
+        high_value_q <= value_q[table_index][{pair_q, 1'b1}];
+      end
+    end
+
+    scu_clock_gate u_gate_difference (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .enable      (difference_write[table_index]),
+      .test_enable (scan_en),
+      .gated_clk   (difference_clock[table_index])
+    );
+
+    always_ff @(posedge difference_clock[table_index]) begin
+      if (!core_rst_n) begin
+        difference_value_q <= 124'd0;
+      end else begin
+        difference_value_q <= sum_q;
+      end
+    end
+
+    assign high_q[table_index]       = high_value_q;
+    assign difference_q[table_index] = difference_value_q;
   end
 
   // ---------------------------------------------------------------------------
   // Value store writes
   // ---------------------------------------------------------------------------
+  // A sum written back takes precedence over a bound beat to the same entry
+  logic [3:0][7:0] store_bound;
+  logic [3:0][7:0] store_sum;
+
+  always_comb begin
+    store_bound = '0;
+    store_sum   = '0;
+    if (bound_valid && bound_kind == UP_BOUND_AB) begin
+      store_bound[TABLE_A][bound_lane] = 1'b1;
+      store_bound[TABLE_B][bound_lane] = 1'b1;
+    end
+    if (bound_valid && bound_kind == UP_BOUND_CW) begin
+      store_bound[TABLE_C][bound_lane] = 1'b1;
+      store_bound[TABLE_W][bound_lane] = 1'b1;
+    end
+    if (sum_valid_q && sum_target_q == TO_WEIGHT) begin
+      store_sum[TABLE_W][sum_pair_q] = 1'b1;
+    end
+    if (sum_valid_q && sum_target_q == TO_VALUE) begin
+      store_sum[sum_table_q][sum_pair_q] = 1'b1;
+    end
+  end
+
+  // One gated register an entry, so no bit carries a hold multiplexer
+  for (genvar table_index = 0; table_index < 4; table_index++) begin : g_store_table
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_store_lane
+      logic         store_clock;
+      logic [123:0] stored_q;
+
+      scu_clock_gate u_gate (
+        .clk         (core_clk),
+        .rst_n       (core_rst_n),
+        .enable      (store_bound[table_index][lane] || store_sum[table_index][lane]),
+        .test_enable (scan_en),
+        .gated_clk   (store_clock)
+      );
+
+      always_ff @(posedge store_clock) begin
+        if (!core_rst_n) begin
+          stored_q <= 124'd0;
+        end else if (store_sum[table_index][lane]) begin
+          stored_q <= sum_q;
+        end else begin
+          stored_q <= bound_data[124*(table_index % 2) +: 124];
+        end
+      end
+
+      assign value_q[table_index][lane] = stored_q;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      value_q  <= '0;
       got_ab_q <= 8'd0;
       got_cw_q <= 8'd0;
     end else begin
       if (bound_valid && bound_kind == UP_BOUND_AB) begin
-        value_q[TABLE_A][bound_lane] <= bound_data[123:0];
-        value_q[TABLE_B][bound_lane] <= bound_data[247:124];
-        got_ab_q[bound_lane]         <= 1'b1;
+        got_ab_q[bound_lane] <= 1'b1;
       end
       if (bound_valid && bound_kind == UP_BOUND_CW) begin
-        value_q[TABLE_C][bound_lane] <= bound_data[123:0];
-        value_q[TABLE_W][bound_lane] <= bound_data[247:124];
-        got_cw_q[bound_lane]         <= 1'b1;
-      end
-      if (sum_valid_q && sum_target_q == TO_WEIGHT) begin
-        value_q[TABLE_W][sum_pair_q] <= sum_q;
-      end
-      if (sum_valid_q && sum_target_q == TO_VALUE) begin
-        value_q[sum_table_q][sum_pair_q] <= sum_q;
+        got_cw_q[bound_lane] <= 1'b1;
       end
       if (state_q == STATE_FINAL_C && beat_taken) begin
         got_ab_q <= 8'd0;

@@ -22,8 +22,8 @@ module scu_lane (
   output logic         up_busy,
 
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [scu_pkg::LANE_SCAN_CHAINS-1:0] scan_in,
+  output logic [scu_pkg::LANE_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int TAG_WIDTH = 9;
@@ -50,6 +50,7 @@ module scu_lane (
   logic         challenge_valid;
   logic [123:0] challenge_data;
   logic         credit_return;
+  logic [2:0]   lane_number;
 
   always_ff @(posedge core_clk) begin
     port_rst_n <= core_rst_n;
@@ -70,6 +71,7 @@ module scu_lane (
       command_data    <= '0;
       challenge_valid <= 1'b0;
       credit_return   <= 1'b0;
+      lane_number     <= '0;
     end else begin
       command_valid   <= dn_valid;
       command_op      <= dn_op;
@@ -78,6 +80,7 @@ module scu_lane (
       command_data    <= dn_data;
       challenge_valid <= dn_chal_valid;
       credit_return   <= dn_credit;
+      lane_number     <= lane_id;
     end
   end
 
@@ -132,7 +135,7 @@ module scu_lane (
     .core_clk          (core_clk),
     .core_rst_n        (lane_rst_n),
     .scan_en           (scan_en),
-    .lane_id           (lane_id),
+    .lane_id           (lane_number),
     .command_valid     (command_valid),
     .command_op        (command_op),
     .command_lane      (command_lane),
@@ -448,7 +451,7 @@ module scu_lane (
   assign load_row         = row_write;
   assign weight_table     = command_address[9:8];
   assign load_weight      = weight_write
-                         && ((weight_table < 2'd2) || (weight_table == 2'd2 && command_lane == lane_id));
+                         && ((weight_table < 2'd2) || (weight_table == 2'd2 && command_lane == lane_number));
   assign destination_bank = !source_bank;
 
   logic [1:0]       row_enable;

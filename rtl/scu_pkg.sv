@@ -62,8 +62,8 @@ package scu_pkg;
   localparam logic [1:0] RING_NO_REG  = 2'd2;
 
   // Scan chains
-  localparam int LANE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS  = 8;
+  localparam int LANE_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS  = 24;
   localparam int SCAN_CHAINS      = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

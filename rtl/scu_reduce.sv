@@ -7,6 +7,7 @@ module scu_reduce
   input  logic                  core_clk,
   input  logic                  core_rst_n,
   input  logic                  port_rst_n,
+  input  logic                  scan_en,
 
   // Lane up beats
   input  logic [7:0]            up_valid,
@@ -58,13 +59,31 @@ module scu_reduce
       if (!core_rst_n) begin
         hold_valid_q[lane] <= 1'b0;
         hold_kind_q[lane]  <= 2'd0;
-        hold_data_q[lane]  <= 248'd0;
       end else if (up_valid[lane]) begin
         hold_valid_q[lane] <= 1'b1;
         hold_kind_q[lane]  <= up_kind[lane];
-        hold_data_q[lane]  <= up_data[lane];
       end else if (consume[lane]) begin
         hold_valid_q[lane] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold
+    logic hold_clock;
+
+    scu_clock_gate u_gate (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .enable      (up_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      if (!core_rst_n) begin
+        hold_data_q[lane] <= 248'd0;
+      end else begin
+        hold_data_q[lane] <= up_data[lane];
       end
     end
   end
@@ -222,7 +241,6 @@ module scu_reduce
         node_select_q[column] <= 8'd0;
         node_lane_q[column]   <= 3'd0;
         node_kind_q[column]   <= 2'd0;
-        node_data_q[column]   <= '0;
       end else if (!stall[column]) begin
         node_valid_q[column] <= feed_valid;
         if (feed_valid) begin
@@ -230,8 +248,25 @@ module scu_reduce
           node_select_q[column] <= feed_select;
           node_lane_q[column]   <= feed_lane;
           node_kind_q[column]   <= feed_kind;
-          node_data_q[column]   <= total;
         end
+      end
+    end
+
+    logic node_clock;
+
+    scu_clock_gate u_gate (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .enable      (feed_valid && !stall[column]),
+      .test_enable (scan_en),
+      .gated_clk   (node_clock)
+    );
+
+    always_ff @(posedge node_clock) begin
+      if (!core_rst_n) begin
+        node_data_q[column] <= '0;
+      end else begin
+        node_data_q[column] <= total;
       end
     end
   end
@@ -279,23 +314,40 @@ module scu_reduce
       out_last_q  <= 1'b0;
       out_round_q <= 1'b0;
       out_lane_q  <= 1'b0;
-      out_data_q  <= 248'd0;
     end else if (!out_valid_q) begin
       if (chain_sums) begin
         out_valid_q <= 1'b1;
         out_last_q  <= 1'b0;
         out_round_q <= 1'b1;
         out_lane_q  <= 1'b1;
-        out_data_q  <= chain_data;
       end else if (finish_valid) begin
         out_valid_q <= 1'b1;
         out_last_q  <= finish_last;
         out_round_q <= finish_round;
         out_lane_q  <= 1'b0;
-        out_data_q  <= finish_data;
       end
     end else if (handshake) begin
       out_valid_q <= 1'b0;
+    end
+  end
+
+  logic output_clock;
+
+  scu_clock_gate u_gate_output (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .enable      (!out_valid_q && (chain_sums || finish_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (!core_rst_n) begin
+      out_data_q <= 248'd0;
+    end else if (chain_sums) begin
+      out_data_q <= chain_data;
+    end else begin
+      out_data_q <= finish_data;
     end
   end
 

@@ -23,8 +23,8 @@ module scu_reset_sync #(
     .q   (rst_n_sync)
   );
 
-  // The registers take the reset one cycle after the ports are gated, so a
-  // large reset tree hangs off its own flop and not off the port gates.
+  // The register tree hangs off a flop of its own, apart from the port gates
+  // and the other domain's synchronizer.
   if (TREE_STAGE) begin : g_tree
     logic tree_q;
 

@@ -6,6 +6,7 @@ module scu_spine_bus
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // From the merger
   input  logic         in_valid,
@@ -51,22 +52,36 @@ module scu_spine_bus
       assign feed_data  = stage_data_q[column-1];
     end
 
-    // Payload only moves with a command, to save power on the wide bus
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         stage_valid_q[column] <= 1'b0;
-        stage_op_q[column]    <= 3'd0;
-        stage_lane_q[column]  <= 3'd0;
-        stage_addr_q[column]  <= 17'd0;
-        stage_data_q[column]  <= 124'd0;
       end else begin
         stage_valid_q[column] <= feed_valid;
-        if (feed_valid) begin
-          stage_op_q[column]   <= feed_op;
-          stage_lane_q[column] <= feed_lane;
-          stage_addr_q[column] <= feed_addr;
-          stage_data_q[column] <= feed_data;
-        end
+      end
+    end
+
+    // Payload only moves with a command, behind its own clock gate
+    logic payload_clock;
+
+    scu_clock_gate u_gate (
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .enable      (feed_valid),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clock)
+    );
+
+    always_ff @(posedge payload_clock) begin
+      if (!core_rst_n) begin
+        stage_op_q[column]   <= 3'd0;
+        stage_lane_q[column] <= 3'd0;
+        stage_addr_q[column] <= 17'd0;
+        stage_data_q[column] <= 124'd0;
+      end else begin
+        stage_op_q[column]   <= feed_op;
+        stage_lane_q[column] <= feed_lane;
+        stage_addr_q[column] <= feed_addr;
+        stage_data_q[column] <= feed_data;
       end
     end
 

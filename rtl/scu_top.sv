@@ -42,8 +42,8 @@ module scu_top
   // Test
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   // ---------------------------------------------------------------------------
@@ -60,6 +60,46 @@ module scu_top
     .rst_n_in    (core_rst_n),
     .port_rst_n  (core_port_rst_n),
     .logic_rst_n (core_rst_sync_n)
+  );
+
+  // Port gating copies at the west (ingest) and east (transcript) edges.
+  // They take the reset one edge after the synchronizer, together with the
+  // tree stage, so the ports close before any register is reset.
+  localparam int PORT_WEST = 0;
+  localparam int PORT_EAST = 1;
+
+  logic [1:0] port_copy_rst_n;
+  logic       west_port_rst_n;
+  logic       east_port_rst_n;
+
+  scu_reset_copy #(
+    .COPIES (2)
+  ) u_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_port_rst_n),
+    .rst_n_out (port_copy_rst_n)
+  );
+
+  assign west_port_rst_n = port_copy_rst_n[PORT_WEST];
+  assign east_port_rst_n = port_copy_rst_n[PORT_EAST];
+
+  // Reset tree fan-out, one flop a region
+  localparam int TREE_WEST      = 0;
+  localparam int TREE_SPINE     = 1;
+  localparam int TREE_CHALLENGE = 2;
+  localparam int TREE_REDUCE    = 3;
+  localparam int TREE_FINISH    = 4;
+  localparam int TREE_COLUMN    = 5;
+  localparam int TREE_COPIES    = TREE_COLUMN + 4;
+
+  logic [TREE_COPIES-1:0] tree_rst_n;
+
+  scu_reset_copy #(
+    .COPIES (TREE_COPIES)
+  ) u_tree_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_sync_n),
+    .rst_n_out (tree_rst_n)
   );
 
   scu_reset_sync #(
@@ -111,7 +151,7 @@ module scu_top
 
   scu_top_ctrl u_ctrl (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_sync_n),
+    .core_rst_n        (tree_rst_n[TREE_WEST]),
     .ring_rst_n        (ring_rst_sync_n),
     .launch_size       (launch_size),
     .launch_segment    (launch_segment),
@@ -141,8 +181,8 @@ module scu_top
 
   scu_ingest u_ingest (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
-    .port_rst_n     (core_port_rst_n),
+    .core_rst_n     (tree_rst_n[TREE_WEST]),
+    .port_rst_n     (west_port_rst_n),
     .in_a_tdata     (in_a_tdata),
     .in_a_tvalid    (in_a_tvalid),
     .in_a_tlast     (in_a_tlast),
@@ -177,7 +217,8 @@ module scu_top
 
   scu_spine_bus u_spine_bus (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_sync_n),
+    .core_rst_n   (tree_rst_n[TREE_SPINE]),
+    .scan_en      (scan_en),
     .in_valid     (bus_valid),
     .in_op        (bus_op),
     .in_lane      (bus_lane),
@@ -203,8 +244,9 @@ module scu_top
 
   scu_chal_bcast u_chal_bcast (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_sync_n),
-    .port_rst_n        (core_port_rst_n),
+    .core_rst_n        (tree_rst_n[TREE_CHALLENGE]),
+    .port_rst_n        (east_port_rst_n),
+    .scan_en           (scan_en),
     .tr_chal_tdata     (tr_chal_tdata),
     .tr_chal_tvalid    (tr_chal_tvalid),
     .tr_chal_tready    (tr_chal_tready),
@@ -227,7 +269,7 @@ module scu_top
 
   scu_lane u_lane0 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (tree_rst_n[TREE_COLUMN + 0]),
     .lane_id       (3'd0),
     .dn_valid      (column_valid[0]),
     .dn_op         (column_op[0]),
@@ -243,13 +285,13 @@ module scu_top
     .up_count      (),
     .up_busy       (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:0]),
-    .scan_out      (scan_out[7:0])
+    .scan_in       (scan_in[0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   scu_lane u_lane1 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (tree_rst_n[TREE_COLUMN + 1]),
     .lane_id       (3'd1),
     .dn_valid      (column_valid[1]),
     .dn_op         (column_op[1]),
@@ -265,13 +307,13 @@ module scu_top
     .up_count      (),
     .up_busy       (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:8]),
-    .scan_out      (scan_out[15:8])
+    .scan_in       (scan_in[1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   scu_lane u_lane2 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (tree_rst_n[TREE_COLUMN + 2]),
     .lane_id       (3'd2),
     .dn_valid      (column_valid[2]),
     .dn_op         (column_op[2]),
@@ -287,13 +329,13 @@ module scu_top
     .up_count      (),
     .up_busy       (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[23:16]),
-    .scan_out      (scan_out[23:16])
+    .scan_in       (scan_in[2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   scu_lane u_lane3 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (tree_rst_n[TREE_COLUMN + 3]),
     .lane_id       (3'd3),
     .dn_valid      (column_valid[3]),
     .dn_op         (column_op[3]),
@@ -309,13 +351,13 @@ module scu_top
     .up_count      (),
     .up_busy       (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[31:24]),
-    .scan_out      (scan_out[31:24])
+    .scan_in       (scan_in[3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   scu_lane u_lane4 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (tree_rst_n[TREE_COLUMN + 0]),
     .lane_id       (3'd4),
     .dn_valid      (column_valid[0]),
     .dn_op         (column_op[0]),
@@ -331,13 +373,13 @@ module scu_top
     .up_count      (),
     .up_busy       (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[39:32]),
-    .scan_out      (scan_out[39:32])
+    .scan_in       (scan_in[4*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[4*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   scu_lane u_lane5 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (tree_rst_n[TREE_COLUMN + 1]),
     .lane_id       (3'd5),
     .dn_valid      (column_valid[1]),
     .dn_op         (column_op[1]),
@@ -353,13 +395,13 @@ module scu_top
     .up_count      (),
     .up_busy       (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[47:40]),
-    .scan_out      (scan_out[47:40])
+    .scan_in       (scan_in[5*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[5*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   scu_lane u_lane6 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (tree_rst_n[TREE_COLUMN + 2]),
     .lane_id       (3'd6),
     .dn_valid      (column_valid[2]),
     .dn_op         (column_op[2]),
@@ -375,13 +417,13 @@ module scu_top
     .up_count      (),
     .up_busy       (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[55:48]),
-    .scan_out      (scan_out[55:48])
+    .scan_in       (scan_in[6*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[6*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
   scu_lane u_lane7 (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_sync_n),
+    .core_rst_n    (tree_rst_n[TREE_COLUMN + 3]),
     .lane_id       (3'd7),
     .dn_valid      (column_valid[3]),
     .dn_op         (column_op[3]),
@@ -397,12 +439,13 @@ module scu_top
     .up_count      (),
     .up_busy       (),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[63:56]),
-    .scan_out      (scan_out[63:56])
+    .scan_in       (scan_in[7*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_out      (scan_out[7*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
-  // Top chains are stitched in layout
-  assign scan_out[71:64] = 8'd0;
+  // Top chains are stitched in layout, core_clk chains first and the
+  // ring_clk chain on the last bit
+  assign scan_out[SCAN_CHAINS-1 -: TOP_SCAN_CHAINS] = '0;
 
   // ---------------------------------------------------------------------------
   // Reducer and finisher
@@ -419,8 +462,9 @@ module scu_top
 
   scu_reduce u_reduce (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_sync_n),
-    .port_rst_n      (core_port_rst_n),
+    .core_rst_n      (tree_rst_n[TREE_REDUCE]),
+    .port_rst_n      (east_port_rst_n),
+    .scan_en         (scan_en),
     .up_valid        (up_valid),
     .up_kind         (up_kind),
     .up_data         (up_data),
@@ -447,7 +491,7 @@ module scu_top
 
   scu_finish u_finish (
     .core_clk    (core_clk),
-    .core_rst_n  (core_rst_sync_n),
+    .core_rst_n  (tree_rst_n[TREE_FINISH]),
     .scan_en     (scan_en),
     .bound_valid (bound_valid),
     .bound_lane  (bound_lane),

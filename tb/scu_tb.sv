@@ -51,7 +51,7 @@ module scu_tb;
   logic [47:0]  ring_in_data  = '0;
   logic         ring_out_valid;
   logic [47:0]  ring_out_data;
-  logic [71:0]  scan_out;
+  logic [scu_pkg::SCAN_CHAINS-1:0] scan_out;
 
   initial
     for (int s = 0; s < 3; s++) begin
@@ -90,7 +90,7 @@ module scu_tb;
     .ring_out_data  (ring_out_data),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (72'd0),
+    .scan_in        ('0),
     .scan_out       (scan_out)
   );
 
@@ -236,7 +236,7 @@ module scu_tb;
   logic [248:0] eval_held;
 
   always @(posedge core_clk) begin
-    if (eval_waiting && core_sync[1])
+    if (eval_waiting && core_sync[2])
       check(tr_eval_tvalid && {tr_eval_tlast, tr_eval_tdata} == eval_held,
             "evaluation beat changed while waiting for tr_eval_tready");
     eval_waiting = tr_eval_tvalid && !tr_eval_tready;
@@ -305,8 +305,9 @@ module scu_tb;
     return {4'd0, write, 1'b0, 2'd0, address, data};
   endfunction
 
-  // Next flit on ring_out, or X after the limit
-  task automatic ring_wait(output logic [47:0] response, input int limit = 40);
+  // Next flit on ring_out. A missing flit is flagged apart from the data,
+  // because a two-state simulator turns X into a random value.
+  task automatic ring_wait(output logic [47:0] response, output bit arrived, input int limit = 40);
     int waited;
     waited = 0;
     while (ring_received.size() == 0 && waited < limit) begin
@@ -314,21 +315,21 @@ module scu_tb;
       waited++;
     end
     #(0.1);
-    if (ring_received.size() == 0)
-      response = 'x;
-    else
-      response = ring_received.pop_front();
+    arrived = (ring_received.size() > 0);
+    check(arrived, $sformatf("no ring flit within %0d ring_clk cycles", limit));
+    response = arrived ? ring_received.pop_front() : 48'd0;
   endtask
 
   // One access with hop count 0, checked against the interface rules
   task automatic ring_access(bit write, logic [7:0] address, logic [31:0] data,
                              output logic [1:0] code, output logic [31:0] value);
     logic [47:0] response;
+    bit          arrived;
     ring_received.delete();
     ring_send.push_back(flit(write, address, data));
-    ring_wait(response);
-    check(!$isunknown(response), $sformatf("no ring response to address %h", address));
-    if ($isunknown(response)) begin
+    ring_wait(response, arrived);
+    check(arrived, $sformatf("no ring response to address %h", address));
+    if (!arrived) begin
       code = 2'd3;
       value = '0;
       return;
@@ -359,8 +360,9 @@ module scu_tb;
   // ===========================================================================
   // Reset monitors
   // ===========================================================================
-  // Bench copy of each clocked reset synchronizer
-  logic [1:0] core_sync = 2'b00;
+  // Bench copy of each clocked reset synchronizer. The core's ports are gated
+  // by a registered copy of its synchronizer output, one edge later.
+  logic [2:0] core_sync = 3'b000;
   logic [1:0] ring_sync = 2'b00;
   int         core_release_checks = 0;
   bit         test_mode_on = 1'b0;
@@ -368,24 +370,24 @@ module scu_tb;
   // The first edges are skipped, because a gate-level start state may hold the
   // synchronizer flops at 1 until the reset has reached them.
   always @(posedge core_clk) begin
-    if (!core_sync[1] && cycle > 3) begin
+    if (!core_sync[2] && cycle > 4) begin
       for (int s = 0; s < 3; s++)
         check(in_tready[s] == 1'b0, $sformatf("stream %0d ready while the core is in reset", s));
       check(tr_chal_tready == 1'b0, "tr_chal_tready while the core is in reset");
       check(tr_eval_tvalid == 1'b0, "tr_eval_tvalid while the core is in reset");
     end
-    core_sync <= {core_sync[0], core_rst_n};
+    core_sync <= {core_sync[1:0], core_rst_n};
   end
 
-  // Challenge ready from the third edge that samples core_rst_n high, so seen at the fourth
+  // Challenge ready from the fourth edge that samples core_rst_n high, so seen at the fifth
   logic [2:0] core_high_edges = 3'd0;
   always @(posedge core_clk) begin
     if (!core_rst_n)
       core_high_edges <= 3'd0;
     else if (core_high_edges != 3'd7)
       core_high_edges <= core_high_edges + 3'd1;
-    if (core_rst_n && core_high_edges == 3'd3 && cycle > 8) begin
-      check(tr_chal_tready == 1'b1, "tr_chal_tready from the third edge after core reset");
+    if (core_rst_n && core_high_edges == 3'd4 && cycle > 8) begin
+      check(tr_chal_tready == 1'b1, "tr_chal_tready from the fourth edge after core reset");
       core_release_checks++;
     end
   end
@@ -462,6 +464,11 @@ module scu_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
   endtask
+
+  // The core's ports close at the third edge that samples core_rst_n low, and
+  // a transfer at that edge still completes, so the session is aborted one
+  // edge later.
+  localparam int RESET_GATE_EDGES = 4;
 
   // Minimum lengths, core 64 core_clk and 6 ring_clk, ring 6 ring_clk
   function automatic int core_reset_cycles();
@@ -740,6 +747,7 @@ module scu_tb;
   // ---------------------------------------------------------------------------
   task automatic ring_basics();
     logic [47:0] response;
+    bit          arrived;
     logic [31:0] value;
     logic [1:0]  code;
     reg_read(ID, value);
@@ -757,10 +765,10 @@ module scu_tb;
     // Flits for other units pass through
     ring_received.delete();
     ring_send.push_back({4'd3, 1'b1, 1'b0, 2'd0, CONTROL, 32'd1});
-    ring_wait(response);
+    ring_wait(response, arrived);
     check(response === {4'd2, 1'b1, 1'b0, 2'd0, CONTROL, 32'd1}, "flit forwarded with hop - 1");
     ring_send.push_back({4'd0, 1'b0, 1'b1, 2'd1, STATUS, 32'h0BAD_0001});
-    ring_wait(response);
+    ring_wait(response, arrived);
     check(response === {4'd0, 1'b0, 1'b1, 2'd1, STATUS, 32'h0BAD_0001},
           "response flit forwarded unchanged");
     reg_read(STATUS, value);
@@ -1044,7 +1052,7 @@ module scu_tb;
     start_segment(seg);
     wait_rounds(eval_beats + 3);
     core_reset_assert();
-    repeat (3) @(posedge core_clk);
+    repeat (RESET_GATE_EDGES) @(posedge core_clk);
     transcript_abort();
     repeat (4) @(posedge ring_clk);
     reg_read(STATUS, value);
@@ -1132,6 +1140,9 @@ module scu_tb;
       repeat ($urandom_range(1500)) @(posedge core_clk);
       if (kind == 1) begin
         ring_reset_pulse();
+        // The ring's own reset releases two edges after the pin, and a flit
+        // sent before then is lost.
+        repeat (2) @(posedge ring_clk);
         finish_segment(seg, 1'b1);
       end else begin
         if (kind == 0)
@@ -1193,9 +1204,9 @@ module scu_tb;
   // ---------------------------------------------------------------------------
   task automatic core_reset_cut();
     core_reset_assert();
-    repeat (3) @(posedge core_clk);
+    repeat (RESET_GATE_EDGES) @(posedge core_clk);
     transcript_abort();
-    repeat (core_reset_cycles() - 3) @(posedge core_clk);
+    repeat (core_reset_cycles() - RESET_GATE_EDGES) @(posedge core_clk);
     core_reset_release();
   endtask
 
@@ -1243,9 +1254,9 @@ module scu_tb;
       repeat (d) @(posedge core_clk);
       core_reset_assert();
       eval_ready_percent = (d % 2 == 0) ? 100 : 50;
-      repeat (3) @(posedge core_clk);
+      repeat (RESET_GATE_EDGES) @(posedge core_clk);
       transcript_abort();
-      repeat (core_reset_cycles() - 3) @(posedge core_clk);
+      repeat (core_reset_cycles() - RESET_GATE_EDGES) @(posedge core_clk);
       core_reset_release();
       eval_ready_percent = 100;
       expect_idle("after the evaluation cut");
@@ -1285,6 +1296,7 @@ module scu_tb;
     scu_segment seg;
     scu_segment next;
     logic [47:0] response;
+    bit          arrived;
     logic [31:0] value;
     longint base;
     int stale_before;
@@ -1311,7 +1323,7 @@ module scu_tb;
     wait_rounds(eval_beats + 2);
     repeat (5) @(posedge core_clk);
     core_reset_assert();
-    repeat (3) @(posedge core_clk);
+    repeat (RESET_GATE_EDGES) @(posedge core_clk);
     transcript_abort();
     stale_before = stale_accepted;
     stale_value = seg.challenge[3];
@@ -1319,7 +1331,7 @@ module scu_tb;
     repeat (core_reset_cycles()) @(posedge core_clk);
     check(tr_chal_tvalid && stale_accepted == stale_before, "stale challenge held during reset");
     core_reset_release();
-    repeat (5) @(posedge core_clk);
+    repeat (6) @(posedge core_clk);
     check(stale_accepted == stale_before + 1, "stale challenge taken after the reset");
     expect_idle("after the stale challenge");
     run_segment(random_segment(8, 40, 0, "after stale challenge"));
@@ -1340,10 +1352,10 @@ module scu_tb;
       ring_received.delete();
       ring_send.push_back(flit(1'b1, CONTROL, 32'd1));
       ring_send.push_back(flit(1'b0, STATUS, 32'd0));
-      ring_wait(response);
+      ring_wait(response, arrived);
       check(response[42] && response[41:40] == 2'd0 && response[39:32] == CONTROL,
             $sformatf("start response %h", response));
-      ring_wait(response);
+      ring_wait(response, arrived);
       check(response[42] && response[39:32] == STATUS && response[15:0] == 16'h0001,
             $sformatf("STATUS read in the cycle after a start: %h", response));
       finish_segment(seg);
@@ -1354,8 +1366,8 @@ module scu_tb;
     ring_received.delete();
     ring_send.push_back(flit(1'b1, CONTROL, 32'd1));
     ring_send.push_back(flit(1'b0, STATUS, 32'd0));
-    ring_wait(response);
-    ring_wait(response);
+    ring_wait(response, arrived);
+    ring_wait(response, arrived);
     check(response[39:32] == STATUS && response[15:0] == 16'h0001,
           $sformatf("STATUS read in the cycle after a start following an error: %h", response));
     finish_segment(seg);

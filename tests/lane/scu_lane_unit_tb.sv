@@ -32,8 +32,8 @@ module scu_lane_unit_tb;
   logic [8:0]   up_count;
   logic         up_busy;
   logic         scan_en;
-  logic [7:0]   scan_in;
-  logic [7:0]   scan_out;
+  logic [scu_pkg::LANE_SCAN_CHAINS-1:0] scan_in;
+  logic [scu_pkg::LANE_SCAN_CHAINS-1:0] scan_out;
 
   scu_lane dut (
     .core_clk      (core_clk),

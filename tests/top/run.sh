@@ -21,7 +21,8 @@ verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wn
   -CFLAGS -O0 --output-split 4000 --output-split-cfuncs 400 \
   --top-module scu_top_tb -Mdir "$build/obj_$lane" -I"$root/tests/top" \
   "$rtl/scu_pkg.sv" "$root/tests/top/scu_tb_field_pkg.sv" \
-  "$rtl"/scu_sync.sv "$rtl"/scu_reset_sync.sv "$rtl"/scu_ext_add.sv \
+  "$rtl"/scu_sync.sv "$rtl"/scu_reset_sync.sv "$rtl"/scu_reset_copy.sv \
+  "$rtl"/scu_ext_add.sv \
   "$rtl"/scu_ext_mul.sv "$rtl"/scu_m31_mul.sv "$rtl"/scu_clock_gate.sv \
   "$root"/tb/models/ICGx1_ASAP7_75t_R.sv \
   "$rtl"/scu_skid_buffer.sv "$rtl"/scu_ingest.sv "$rtl"/scu_spine_bus.sv \

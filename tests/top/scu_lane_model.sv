@@ -21,14 +21,14 @@ module scu_lane
   output logic [8:0]   up_count,
   output logic         up_busy,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [scu_pkg::LANE_SCAN_CHAINS-1:0] scan_in,
+  output logic [scu_pkg::LANE_SCAN_CHAINS-1:0] scan_out
 );
 
   // Cycles spent on a round before its sums leave, so tests can skew lanes
   int unsigned round_delay = 20;
 
-  assign scan_out = 8'd0;
+  assign scan_out = '0;
 
   // Registered inputs
   logic         rst_q;

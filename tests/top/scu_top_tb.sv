@@ -32,7 +32,7 @@ module scu_top_tb;
   logic [47:0]  ring_in_data;
   logic         ring_out_valid;
   logic [47:0]  ring_out_data;
-  logic [71:0]  scan_out;
+  logic [scu_pkg::SCAN_CHAINS-1:0] scan_out;
 
   scu_top dut (
     .core_clk       (core_clk),
@@ -64,7 +64,7 @@ module scu_top_tb;
     .ring_out_data  (ring_out_data),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (72'd0),
+    .scan_in        ('0),
     .scan_out       (scan_out)
   );
 

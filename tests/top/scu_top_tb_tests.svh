@@ -565,8 +565,11 @@
   // ---------------------------------------------------------------------------
   // No port may offer a transfer while its domain is in reset
   always @(posedge core_clk) begin
-    if (!dut.core_port_rst_n && (in_tready[0] || in_tready[1] || in_tready[2] || tr_chal_tready || tr_eval_tvalid)) begin
-      fail("core port ready or valid during core reset");
+    if (!dut.west_port_rst_n && (in_tready[0] || in_tready[1] || in_tready[2])) begin
+      fail("stream ready during core reset");
+    end
+    if (!dut.east_port_rst_n && (tr_chal_tready || tr_eval_tvalid)) begin
+      fail("transcript ready or valid during core reset");
     end
   end
 
