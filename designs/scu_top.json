@@ -79,7 +79,8 @@
   "model": "model/scu_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "scu_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -493,10 +493,13 @@ module scu_eval #(
 
   assign middle_read    = normal_middle_read || end_read;
   assign middle_slot    = end_read ? 2'd3 : block_set;
-  assign middle_address = heap_address(9, 7, round,
-                                       end_read ? end_index : context_index[context_pop_pointer]);
   assign high_read      = normal_high_read || end_read;
-  assign high_address   = heap_address(16, 2, round, end_read ? end_index : flush_index[flush_set]);
+
+  // Both addresses are formed before the select, because end_read follows the grant
+  assign middle_address = end_read ? heap_address(9, 7, round, end_index)
+                                   : heap_address(9, 7, round, context_index[context_pop_pointer]);
+  assign high_address   = end_read ? heap_address(16, 2, round, end_index)
+                                   : heap_address(16, 2, round, flush_index[flush_set]);
 
   // ---------------------------------------------------------------------------
   // Results

@@ -272,12 +272,12 @@ module scu_ext_mul #(
   end
 
   // ---------------------------------------------------------------------------
-  // Operand registers and base multipliers
+  // Base multipliers and the record of their products
   // ---------------------------------------------------------------------------
+  // Each multiplier registers its own operands, one copy per partial product.
+  // The record stages match its four cycles.
   localparam int RECORD_STAGES = 4;
 
-  logic [M-1:0][30:0] operand_x;
-  logic [M-1:0][30:0] operand_y;
   logic [M-1:0][30:0] base_product;
 
   logic [RECORD_STAGES-1:0][M-1:0]            record_valid;
@@ -290,8 +290,6 @@ module scu_ext_mul #(
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      operand_x          <= '0;
-      operand_y          <= '0;
       record_valid       <= '0;
       record_parity      <= '0;
       record_index       <= '0;
@@ -300,9 +298,6 @@ module scu_ext_mul #(
       record_kind        <= '0;
       record_tag         <= '0;
     end else begin
-      operand_x <= slot_x;
-      operand_y <= slot_y;
-
       record_valid[0]       <= slot_valid;
       record_parity[0]      <= slot_parity;
       record_index[0]       <= slot_index;
@@ -326,8 +321,8 @@ module scu_ext_mul #(
     scu_m31_mul u_mul (
       .core_clk    (core_clk),
       .core_rst_n  (core_rst_n),
-      .in_a        (operand_x[s]),
-      .in_b        (operand_y[s]),
+      .in_a        (slot_x[s]),
+      .in_b        (slot_y[s]),
       .out_product (base_product[s])
     );
   end
@@ -406,57 +401,81 @@ module scu_ext_mul #(
   end
 
   // ---------------------------------------------------------------------------
-  // Recombination: limb sums, then fold to canonical form
+  // Recombination: limb sums in carry-save form, then one addition
   // ---------------------------------------------------------------------------
   // Negation is the complement and doubling a rotation, both modulo 2^31 - 1.
-  function automatic logic [33:0] widen(input logic [30:0] x);
-    return {3'd0, x};
-  endfunction
-
   function automatic logic [30:0] twice(input logic [30:0] x);
     return {x[29:0], x[30]};
   endfunction
 
-  // Each limb is summed in two halves here and finished in the output stage, which
-  // keeps the gather and the widest sum apart from the fold.
-  logic [3:0][33:0] half_first;
-  logic [3:0][33:0] half_second;
-  logic [8:0][30:0] p;
+  // Carry-save step modulo 2^31 - 1, with the carry out of bit 30 wrapped to bit 0
+  function automatic logic [61:0] compress(input logic [30:0] x, input logic [30:0] y,
+                                           input logic [30:0] z);
+    logic [30:0] sum;
+    logic [30:0] carry;
+    sum   = x ^ y ^ z;
+    carry = (x & y) | (x & z) | (y & z);
+    return {carry[29:0], carry[30], sum};
+  endfunction
+
+  // Up to nine terms to two vectors in four levels; unused terms are zero
+  function automatic logic [61:0] compress_nine(input logic [8:0][30:0] term);
+    logic [5:0][30:0] level1;
+    logic [3:0][30:0] level2;
+    logic [2:0][30:0] level3;
+    for (int k = 0; k < 3; k++) begin
+      {level1[2*k+1], level1[2*k]} = compress(term[3*k], term[3*k+1], term[3*k+2]);
+    end
+    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    level3[2]              = level2[3];
+    return compress(level3[0], level3[1], level3[2]);
+  endfunction
+
+  logic [3:0][8:0][30:0] limb_term;
+  logic [3:0][30:0]      tower_first;
+  logic [3:0][30:0]      tower_second;
+  logic [3:0][30:0]      limb_first;
+  logic [3:0][30:0]      limb_second;
+  logic [8:0][30:0]      p;
 
   assign p = gathered;
 
   always_comb begin
-    half_first  = '0;
-    half_second = '0;
+    limb_term = '0;
+    limb_term[0][5:0] = {~p[5], ~p[4], twice(p[3]), p[3], ~p[1], p[0]};
+    limb_term[1][6:0] = {twice(p[5]), ~twice(p[4]), ~p[4], ~p[3], ~p[1], ~p[0], p[2]};
+    limb_term[2][5:0] = {p[4], ~p[3], p[1], ~p[0], ~p[7], p[6]};
+    limb_term[3]      = {p[4], p[3], ~p[5], p[1], p[0], ~p[2], ~p[7], ~p[6], p[8]};
+
+    for (int limb = 0; limb < 4; limb++) begin
+      {tower_second[limb], tower_first[limb]} = compress_nine(limb_term[limb]);
+    end
+
     case (record_kind[LAST])
       KIND_EXT_EXT: begin
-        half_first[0]  = widen(p[0]) + widen(~p[1]) + widen(p[3]);
-        half_second[0] = widen(twice(p[3])) + widen(~p[4]) + widen(~p[5]);
-        half_first[1]  = widen(p[2]) + widen(~p[0]) + widen(~p[1]) + widen(~p[3]);
-        half_second[1] = widen(~p[4]) + widen(~twice(p[4])) + widen(twice(p[5]));
-        half_first[2]  = widen(p[6]) + widen(~p[7]) + widen(~p[0]);
-        half_second[2] = widen(p[1]) + widen(~p[3]) + widen(p[4]);
-        half_first[3]  = widen(p[8]) + widen(~p[6]) + widen(~p[7]) + widen(~p[2]) + widen(p[0]);
-        half_second[3] = widen(p[1]) + widen(~p[5]) + widen(p[3]) + widen(p[4]);
+        limb_first  = tower_first;
+        limb_second = tower_second;
       end
       KIND_BASE_EXT: begin
-        for (int limb = 0; limb < 4; limb++) begin
-          half_first[limb] = widen(p[limb]);
-        end
+        limb_first  = p[3:0];
+        limb_second = '0;
       end
       KIND_BASE_PAIR: begin
-        half_first[0] = widen(p[0]);
-        half_first[1] = widen(p[1]);
+        limb_first  = {62'd0, p[1:0]};
+        limb_second = '0;
       end
       default: begin
-        half_first[0] = widen(p[0]);
+        limb_first  = {93'd0, p[0]};
+        limb_second = '0;
       end
     endcase
   end
 
   logic                 sum_valid;
-  logic [3:0][33:0]     sum_first;
-  logic [3:0][33:0]     sum_second;
+  logic [3:0][30:0]     sum_first;
+  logic [3:0][30:0]     sum_second;
   logic [TAG_WIDTH-1:0] sum_tag;
 
   always_ff @(posedge core_clk) begin
@@ -467,8 +486,8 @@ module scu_ext_mul #(
       sum_tag    <= '0;
     end else begin
       sum_valid  <= record_done[LAST];
-      sum_first  <= half_first;
-      sum_second <= half_second;
+      sum_first  <= limb_first;
+      sum_second <= limb_second;
       sum_tag    <= record_tag[LAST];
     end
   end
@@ -477,14 +496,16 @@ module scu_ext_mul #(
   assign out_next_valid = sum_valid;
   assign out_next_tag   = sum_tag;
 
-  function automatic logic [30:0] fold(input logic [33:0] x, input logic [33:0] y);
-    logic [34:0] total;
-    logic [31:0] first;
-    logic [31:0] over;
-    total = {1'b0, x} + {1'b0, y};
-    first = {1'b0, total[30:0]} + {28'd0, total[34:31]};
-    over  = {1'b0, total[30:0]} + {28'd0, total[34:31]} + 32'd1;
-    return over[31] ? over[30:0] : first[30:0];
+  // End-around carry addition: only two all-ones vectors would leave 2^31 - 1
+  function automatic logic [30:0] fold(input logic [30:0] x, input logic [30:0] y);
+    logic [31:0] plain;
+    logic [31:0] wrapped;
+    plain   = {1'b0, x} + {1'b0, y};
+    wrapped = {1'b0, x} + {1'b0, y} + 32'd1;
+    if ((&x) && (&y)) begin
+      return '0;
+    end
+    return wrapped[31] ? wrapped[30:0] : plain[30:0];
   endfunction
 
   always_ff @(posedge core_clk) begin

@@ -19,6 +19,17 @@ module scu_m31_mul (
     return doubled[61:31];
   endfunction
 
+  // Carry-save step modulo 2^31 - 1: the carry out of bit 30 weighs 2^31, which is
+  // one, so it wraps into bit 0 and every vector stays 31 bits wide.
+  function automatic logic [61:0] compress(input logic [30:0] x, input logic [30:0] y,
+                                           input logic [30:0] z);
+    logic [30:0] sum;
+    logic [30:0] carry;
+    sum   = x ^ y ^ z;
+    carry = (x & y) | (x & z) | (y & z);
+    return {carry[29:0], carry[30], sum};
+  endfunction
+
   // a in parts of 11, 10 and 10 bits, b in parts of 8, 8, 8 and 7 bits
   localparam int PARTS_A = 3;
   localparam int PARTS_B = 4;
@@ -39,20 +50,31 @@ module scu_m31_mul (
     return (part == 3) ? {1'b0, value[30:24]} : value[8*part +: 8];
   endfunction
 
-  // Stage 1: twelve partial products
+  // ---------------------------------------------------------------------------
+  // Stage 1: operand registers, then twelve partial products
+  // ---------------------------------------------------------------------------
+  // Each partial product has its own copy of its two operand parts, so that no
+  // operand bit drives more than one small multiplier. The copies must not be
+  // merged in synthesis.
   logic [PARTS_A-1:0][PARTS_B-1:0][18:0] partial;
 
   for (genvar i = 0; i < PARTS_A; i++) begin : g_part_a
     for (genvar j = 0; j < PARTS_B; j++) begin : g_part_b
       localparam int WIDTH = ((i == 0) ? 11 : 10) + ((j == 3) ? 7 : 8);
 
+      logic [10:0]      operand_a;
+      logic [7:0]       operand_b;
       logic [WIDTH-1:0] product;
 
       always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
-          product <= '0;
+          operand_a <= '0;
+          operand_b <= '0;
+          product   <= '0;
         end else begin
-          product <= WIDTH'(part_a(in_a, i) * part_b(in_b, j));
+          operand_a <= part_a(in_a, i);
+          operand_b <= part_b(in_b, j);
+          product   <= WIDTH'(operand_a * operand_b);
         end
       end
 
@@ -60,44 +82,73 @@ module scu_m31_mul (
     end
   end
 
-  // Stage 2: two sums of six rotated partial products
-  logic [1:0][33:0] half_next;
-  logic [1:0][33:0] half;
+  // ---------------------------------------------------------------------------
+  // Stage 2: twelve rotated partial products in carry-save form
+  // ---------------------------------------------------------------------------
+  logic [11:0][30:0] term;
+  logic [30:0]       pair_sum_next;
+  logic [30:0]       pair_carry_next;
+  logic [30:0]       pair_sum;
+  logic [30:0]       pair_carry;
 
   always_comb begin
-    half_next = '0;
+    logic [7:0][30:0] level1;
+    logic [5:0][30:0] level2;
+    logic [3:0][30:0] level3;
+    logic [2:0][30:0] level4;
+
     for (int i = 0; i < PARTS_A; i++) begin
       for (int j = 0; j < PARTS_B; j++) begin
-        half_next[j / 2] = half_next[j / 2]
-                         + {3'd0, rotate({12'd0, partial[i][j]}, (low_a(i) + low_b(j)) % 31)};
+        term[PARTS_B*i + j] = rotate({12'd0, partial[i][j]}, (low_a(i) + low_b(j)) % 31);
       end
     end
+
+    // 12 to 8 to 6 to 4 to 3 to 2 vectors
+    for (int k = 0; k < 4; k++) begin
+      {level1[2*k+1], level1[2*k]} = compress(term[3*k], term[3*k+1], term[3*k+2]);
+    end
+    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+    level2[5:4]            = level1[7:6];
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    level4[2]              = level3[3];
+    {pair_carry_next, pair_sum_next} = compress(level4[0], level4[1], level4[2]);
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      half <= '0;
+      pair_sum   <= '0;
+      pair_carry <= '0;
     end else begin
-      half <= half_next;
+      pair_sum   <= pair_sum_next;
+      pair_carry <= pair_carry_next;
     end
   end
 
-  // Stage 3: total, fold and canonical form, with the wrapped value formed in parallel
-  logic [34:0] total;
-  logic [31:0] folded;
+  // ---------------------------------------------------------------------------
+  // Stage 3: end-around carry addition to canonical form
+  // ---------------------------------------------------------------------------
+  // The sum and the sum plus one are formed side by side. Only two all-ones
+  // vectors would leave 2^31 - 1, so that case is caught from the inputs.
+  logic [31:0] plain;
   logic [31:0] wrapped;
+  logic        both_full;
 
-  assign total   = {1'b0, half[0]} + {1'b0, half[1]};
-  assign folded  = {1'b0, total[30:0]} + {28'd0, total[34:31]};
-  assign wrapped = {1'b0, total[30:0]} + {28'd0, total[34:31]} + 32'd1;
+  assign plain     = {1'b0, pair_sum} + {1'b0, pair_carry};
+  assign wrapped   = {1'b0, pair_sum} + {1'b0, pair_carry} + 32'd1;
+  assign both_full = (&pair_sum) && (&pair_carry);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       out_product <= '0;
+    end else if (both_full) begin
+      out_product <= '0;
     end else if (wrapped[31]) begin
       out_product <= wrapped[30:0];
     end else begin
-      out_product <= folded[30:0];
+      out_product <= plain[30:0];
     end
   end
 

@@ -273,11 +273,11 @@ module scu_pair_scan (
   // ---------------------------------------------------------------------------
   // Head group
   // ---------------------------------------------------------------------------
-  // The head group is picked by one register per table, slot and position, each of
-  // which holds "this slot is the head and this entry is present". They share the
-  // load of the 744 selected bits, which a single head bit would drive alone; the
-  // copies per table must not be merged in synthesis.
-  logic [2:0][1:0][1:0] pick;
+  // The head group is picked by one register per table, limb, slot and position,
+  // each of which holds "this slot is the head and this entry is present". Each
+  // copy drives 31 selected bits of the 744, and the copies must not be merged in
+  // synthesis.
+  logic [2:0][3:0][1:0][1:0] pick;
   logic [1:0][1:0]      pick_next;
   logic            head_next;
   logic [1:0][1:0] present_next;
@@ -299,15 +299,23 @@ module scu_pair_scan (
     if (!core_rst_n || pass_start) begin
       pick <= '0;
     end else begin
-      pick <= {3{pick_next}};
+      pick <= {12{pick_next}};
     end
   end
 
-  function automatic logic [123:0] picked(input logic [1:0][1:0] select,
+  function automatic logic [123:0] picked(input logic [3:0][1:0][1:0] select,
                                           input logic [1:0][1:0][2:0][123:0] value,
                                           input int position, input int table_number);
-    return ({124{select[0][position]}} & value[0][position][table_number])
-         | ({124{select[1][position]}} & value[1][position][table_number]);
+    logic [123:0] first;
+    logic [123:0] second;
+    logic [123:0] result;
+    first  = value[0][position][table_number];
+    second = value[1][position][table_number];
+    for (int limb = 0; limb < 4; limb++) begin
+      result[31*limb +: 31] = ({31{select[limb][0][position]}} & first[31*limb +: 31])
+                            | ({31{select[limb][1][position]}} & second[31*limb +: 31]);
+    end
+    return result;
   endfunction
 
   assign group_valid      = slot_valid[head_slot];
