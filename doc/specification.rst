@@ -776,10 +776,12 @@ in one cycle behind the skid registers.
 
 Every ``dn_*`` input and ``up_*`` output is registered inside the lane, and the
 top registers both buses at the lane column, so a lane boundary costs one
-cycle and no budget is shared across it. The lane is constrained with an input
-and output delay of 600 ps at its ports, which leaves 400 ps inside the lane
-between a port and its register. The top's side of each path must fit the
-600 ps.
+cycle and no budget is shared across it. ``lane_id`` is registered at the
+port like the buses, although the top ties it. The lane is constrained with
+an input and output delay of 650 ps at every port in every mode, which leaves
+350 ps inside the lane between a port and its register. The top's side of
+each path must fit the 650 ps, because its long wires lie in the spine and
+the channels.
 
 11.3 Reducer bound
 ------------------
