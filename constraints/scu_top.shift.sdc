@@ -12,10 +12,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
-# Test mode is on and the chains shift. The layout flow leaves both
-# controls free, so that the shift paths get hold repair.
+# Test mode is on and the chains shift. Where the layout flow leaves
+# scan_en free, shift paths get hold repair.
+set_case_analysis 1 [get_ports test_mode]
 if {![info exists ::scu_scan_controls_free]} {
-  set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -123,7 +123,6 @@ set_input_delay  {*}$ring_edge -min 0   $ring_scan_input
 set_output_delay {*}$ring_edge -max 500 $ring_scan_output
 set_output_delay {*}$ring_edge -min 0   $ring_scan_output
 
-# test_mode and scan_en change only between test phases, many cycles apart.
-# Where the flow leaves them free, they start at the edge, so that their
-# trees to every scan flop and reset multiplexer have the whole period.
+# test_mode and scan_en change only between test phases, many cycles apart,
+# so they start at the edge.
 set_input_delay  {*}$core_edge 0 [get_ports {test_mode scan_en}]

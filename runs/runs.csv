@@ -2,3 +2,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area u
 2026-12-25-lane-trial-placement,2026-12-25,scu_lane,place,21.2,0.0,3.3,0.0992,n/a,22818,"LANE_MULTIPLIERS 3, 52,951 cells; 8 scan chains of 1,452 flops; ideal clocks"
 2026-12-25-lane-trial-placement,2026-12-25,scu_top,place,-416.2,-929048.5,21.2,0.0965,n/a,350548,"area with the lanes; 7 core chains of 1,990 flops; reducer and finisher paths"
 2026-12-25-lane-trial-placement,2026-12-25,scu_lane,place,-67.7,-13251.7,3.2,0.0994,n/a,21769,"LANE_MULTIPLIERS 2, 46,632 cells; every port at 650 ps; lane_id unregistered"
+2026-12-25-top-placement-timing,2026-12-25,scu_top,place,-3549.5,-49150.8,27.8,0.0961,n/a,334729,"before; test_mode and scan_en free at 1 ns; func constraints on the same placement -819.9 / -43607.2"
+2026-12-25-top-placement-timing,2026-12-25,scu_top,place,-30.5,-41.4,34.1,0.0967,n/a,334880,"test_mode held at 0, scan_en on a 10 ns virtual clock; chain pins spread, ends by the pins; every port buffered; closed_q at the east edge; func -30.5 / -41.4"
+2026-12-25-top-placement-timing,2026-12-25,scu_lane,place,24.2,0.0,-2.9,0.0988,n/a,21956,"chain ends by the pins; hold miss on scan_in[9] to its first flop, left to hold repair"

@@ -5,8 +5,9 @@
 # of each clock are cut into stripes of equal count, west to east, one
 # stripe a chain, and the chains take them in the order of their scan_in
 # pins. Within a stripe a chain runs north through the west half and back
-# south through the east half, so it starts and ends near the south edge,
-# where the test pins are. ASAP7's SDFH has only QN, so the chains invert.
+# south through the east half, and it starts and ends at the stripe's flops
+# nearest its scan_in and scan_out pins, to keep the port paths short.
+# ASAP7's SDFH has only QN, so the chains invert.
 set max_chain_length 1000
 
 # ---------------------------------------------------------------------------
@@ -88,6 +89,28 @@ proc pin_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+proc pin_centre {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest {members point} {
+  lassign $point px py
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach member $members {
+    lassign $member x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 set order [dict create]
 dict for {clock members} $flops {
   set clock_chains [lsort -command {apply {{a b} {
@@ -103,7 +126,16 @@ dict for {clock members} $flops {
     set half [expr {[llength $stripe] / 2}]
     set north [lsort -integer -increasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-    dict set order [lindex $clock_chains $k] [concat $north $south]
+    set chain [lindex $clock_chains $k]
+    set path  [concat $north $south]
+
+    set first [nearest $path [pin_centre "scan_in\[$chain\]"]]
+    set head  [lindex $path $first]
+    set path  [lreplace $path $first $first]
+    set last  [nearest $path [pin_centre "scan_out\[$chain\]"]]
+    set tail  [lindex $path $last]
+    set path  [lreplace $path $last $last]
+    dict set order $chain [concat [list $head] $path [list $tail]]
   }
 }
 

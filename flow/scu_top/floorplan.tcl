@@ -119,9 +119,11 @@ proc port_region {name west east patterns} {
 port_region ingest_ports $spare_east [expr {$spare_east + $port_width}] {
   {^u_ingest\..*u_buffer\.}
 }
+# The reducer's closed_q joins the transcript's port registers, because
+# tr_eval_tready reaches it through the round handshake in the same cycle.
 port_region transcript_ports [expr {$core_right - $port_width}] $core_right {
   {^u_chal_bcast\.(port_|ready_q)}
-  {^u_reduce\.out_}
+  {^u_reduce\.(out_|closed_q)}
 }
 
 # ---------------------------------------------------------------------------
@@ -136,12 +138,49 @@ set spine_high [expr {$spine_north - $halo}]
 set north_from [expr {$core_x + $lane_pitch}]
 set north_to   [expr {$core_x + 2 * $lane_pitch + $lane_width}]
 
+# The top's own chains (scan_in pins that no lane takes) get their pins in
+# pairs, spread evenly under the spine's length, so that the stitch can end
+# each chain above its pins. They are placed after the others, in place of
+# the pin placer's, because the pin placer moves pins placed before it.
+set top_chains {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend top_chains $chain
+    }
+  }
+}
+set top_chains [lsort -integer $top_chains]
 set_io_pin_constraint -region left:$spine_low-$spine_high \
   -pin_names [concat [get_ports in_*] [get_ports {core_clk core_rst_n}]]
 set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [get_ports tr_*]
 set_io_pin_constraint -region top:$north_from-$north_to -pin_names [get_ports ring_*]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}]
+set test_pins {}
+foreach port [get_ports {test_mode scan_en scan_in* scan_out*}] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [get_name $port] -> direction chain] || $chain ni $top_chains} {
+    lappend test_pins $port
+  }
+}
+set_io_pin_constraint -region bottom:* -pin_names $test_pins
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+set pin_pitch  [expr {($core_right - $spare_east) / [llength $top_chains]}]
+set pin_offset 1.0
+set index 0
+foreach chain $top_chains {
+  set x [expr {$spare_east + ($index + 0.5) * $pin_pitch}]
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    foreach pin [[$block findBTerm $name] getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] \
+    -pin_size {0.024 0.084} -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + $pin_offset}] 0] \
+    -pin_size {0.024 0.084} -force_to_die_boundary
+  incr index
+}
 
 # ---------------------------------------------------------------------------
 # Scan flops and checks

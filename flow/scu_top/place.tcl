@@ -22,8 +22,36 @@ global_placement -incremental -timing_driven -density $density -skip_io
 # Repair and legal placement
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup
+
+# Repair buffers that stand inside a region join it, because the legalizer
+# keeps all other cells out of a region and would carry them far off. The
+# exclusive ECO region takes none.
+foreach region [$block getRegions] {
+  if {[$region getRegionType] eq "EXCLUSIVE"} {
+    continue
+  }
+  set group  [$block findGroup [$region getName]]
+  set boxes  [$region getBoundaries]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "region [$region getName]: $joined repair cells joined"
+}
+
 detailed_placement
 check_placement -verbose
 source flow/common/check_macros.tcl
