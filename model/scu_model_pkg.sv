@@ -314,6 +314,11 @@ package scu_model_pkg;
   // ===========================================================================
   // Model
   // ===========================================================================
+  // Table, address and lane of a weight beat. The lane counts for the high table alone.
+  function automatic logic [12:0] weight_key(logic [63:0] d);
+    return {(d[43:42] == 2'd2) ? d[46:44] : 3'd0, d[43:42], d[41:34]};
+  endfunction
+
   class scu_model;
     qm31_t low[256];
     qm31_t middle[256];
@@ -338,6 +343,7 @@ package scu_model_pkg;
       int    expected_limb;
       qm31_t word;
       logic [63:0] d;
+      logic [12:0] entry;
       state = 0;
       previous = -1;
       expected_limb = 0;
@@ -372,7 +378,11 @@ package scu_model_pkg;
               set_cause(CAUSE_KIND);
             else if (d[41:34] >= 8'd255)
               set_cause(CAUSE_KIND);
+            else if (expected_limb != 0 && weight_key(d) != entry)
+              set_cause(CAUSE_KIND);
             else begin
+              if (expected_limb == 0)
+                entry = weight_key(d);
               word[31*expected_limb +: 31] = m31_canon(d[30:0]);
               expected_limb = (expected_limb + 1) % 4;
               if (expected_limb == 0) begin

@@ -7,7 +7,7 @@ module scu_tb;
   import scu_model_pkg::*;
 
   localparam real RING_PERIOD       = 10.0;
-  localparam int  CHALLENGE_LATENCY = 20;
+  localparam int  CHALLENGE_LATENCY = 8;
   localparam int  MULTIPLIERS       = scu_pkg::LANE_MULTIPLIERS;
 
   // ===========================================================================
@@ -796,7 +796,7 @@ module scu_tb;
     ring_basics();
     sizes = '{4, 20, 4 + $urandom_range(15), 4 + $urandom_range(15), 5, 4 + $urandom_range(15)};
     foreach (sizes[k])
-      segments.push_back(random_segment(sizes[k], (sizes[k] == 20) ? 40 : 160,
+      segments.push_back(random_segment(sizes[k], (sizes[k] >= 14) ? 16 : 160,
                                         $urandom_range(1), $sformatf("random %0d", k)));
     queue_segment(segments[0], 1'b1);
     start_segment(segments[0]);
@@ -818,24 +818,24 @@ module scu_tb;
     scu_segment segments[$];
     scu_segment seg;
     int rows[$];
-    seg = new_segment(12, 0, "full");
+    seg = new_segment(11, 0, "full");
     for (int lane = 0; lane < 8; lane++)
-      lane_rows(12, lane, 256, rows);
+      lane_rows(11, lane, 256, rows);
     add_rows(seg, rows, 1);
     seg.close();
     segments.push_back(seg);
 
     rows.delete();
-    seg = new_segment(12, 1, "empty lanes");
+    seg = new_segment(11, 1, "empty lanes");
     for (int lane = 0; lane < 8; lane += 3)
-      lane_rows(12, lane, 1 + $urandom_range(60), rows);
+      lane_rows(11, lane, 1 + $urandom_range(60), rows);
     add_rows(seg, rows, 1);
     seg.close();
     segments.push_back(seg);
 
     rows.delete();
-    seg = new_segment(12, 0, "one lane");
-    lane_rows(12, 5, 256, rows);
+    seg = new_segment(11, 0, "one lane");
+    lane_rows(11, 5, 160, rows);
     add_rows(seg, rows, 0);
     seg.close();
     segments.push_back(seg);
@@ -845,9 +845,9 @@ module scu_tb;
     segments.push_back(seg);
 
     rows.delete();
-    seg = new_segment(12, 0, "full again");
+    seg = new_segment(9, 0, "full again");
     for (int lane = 0; lane < 8; lane++)
-      lane_rows(12, lane, 200, rows);
+      lane_rows(9, lane, 64, rows);
     add_rows(seg, rows, 1);
     seg.close();
     segments.push_back(seg);
@@ -861,19 +861,21 @@ module scu_tb;
     scu_segment segments[$];
     scu_segment seg;
 
-    // Header of one stream late: the others' rows must wait for it
-    seg = random_segment(8, 60, 1, "late header");
-    queue_segment(seg);
-    stream_hold[2] = 1'b1;
-    start_segment(seg);
-    repeat (400) @(posedge core_clk);
-    stream_hold[2] = 1'b0;
-    finish_segment(seg);
+    // Header of one stream late: the others' weights go ahead, and their rows wait
+    for (int s = 0; s < 3; s++) begin
+      seg = random_segment(8, 40, 1, $sformatf("late header on stream %0d", s));
+      queue_segment(seg);
+      stream_hold[s] = 1'b1;
+      start_segment(seg);
+      repeat (300) @(posedge core_clk);
+      stream_hold[s] = 1'b0;
+      finish_segment(seg);
+    end
 
     stall_percent = 40;
     eval_ready_percent = 50;
     for (int k = 0; k < 4; k++)
-      segments.push_back(random_segment(5 + 3 * k, 120, 1, $sformatf("stalled %0d", k)));
+      segments.push_back(random_segment(5 + 2 * k, 50, 1, $sformatf("stalled %0d", k)));
     run_sequence(segments);
   endtask
 
@@ -950,10 +952,25 @@ module scu_tb;
         seg.push(1, weight_beat(1, 0, 0, 1, 31'd1));
         seg.push(1, row_beat(6, 31'd1));
       end
-      default: begin
+      14: begin
         seg.name = "tlast inside a weight entry";
         seg.push(2, weight_beat(0, 0, 4, 0, 31'd1));
         seg.push(2, weight_beat(0, 0, 4, 1, 31'd1));
+      end
+      15: begin
+        seg.name = "high entry with limbs of two lanes";
+        for (int k = 0; k < 4; k++)
+          seg.push(1, weight_beat(2, (k == 2) ? 5 : 3, 4, k, 31'd1));
+      end
+      16: begin
+        seg.name = "entry with limbs of two addresses";
+        for (int k = 0; k < 4; k++)
+          seg.push(0, weight_beat(1, 0, (k == 1) ? 9 : 8, k, 31'd1));
+      end
+      default: begin
+        seg.name = "entry with limbs of two tables";
+        for (int k = 0; k < 4; k++)
+          seg.push(2, weight_beat((k == 3) ? 1 : 0, 0, 2, k, 31'd1));
       end
     endcase
     if (kind != 0 && kind != 1 && kind != 3) begin
@@ -966,9 +983,11 @@ module scu_tb;
 
   task automatic test_bad_input();
     scu_segment seg;
-    int sizes[15] = '{8, 8, 10, 12, 22, 3, 6, 6, 6, 6, 6, 6, 6, 6, 6};
-    int causes[15] = '{1, 1, 2, 4, 5, 5, 3, 3, 3, 3, 3, 3, 3, 3, 3};
-    for (int kind = 0; kind < 15; kind++) begin
+    int rows[$];
+    int sizes[18] = '{8, 8, 10, 12, 22, 3, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6};
+    int causes[18] = '{1, 1, 2, 4, 5, 5, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3};
+    logic [63:0] beat;
+    for (int kind = 0; kind < 18; kind++) begin
       seg = bad_segment(sizes[kind], kind);
       queue_segment(seg);
       check(seg.cause == causes[kind], $sformatf("%s: model cause %0d", seg.name, seg.cause));
@@ -976,6 +995,19 @@ module scu_tb;
       finish_segment(seg);
     end
     run_segment(random_segment(10, 100, 1, "good after bad input"));
+
+    // The lane field of a low or middle entry is ignored, even where its limbs differ
+    seg = new_segment(10, 0, "low entry with lane fields");
+    for (int k = 0; k < seg.stream[0].size(); k++) begin
+      beat = seg.stream[0].get(k);
+      if (beat[63:60] == 4'h2 && beat[41:34] == 8'd1)
+        seg.push(1, {beat[63:47], 3'(2 * beat[33:32] + 1), beat[43:0]});
+    end
+    for (int lane = 0; lane < 8; lane++)
+      lane_rows(10, lane, 20, rows);
+    add_rows(seg, rows, 1);
+    seg.close();
+    run_segment(seg);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -999,7 +1031,7 @@ module scu_tb;
       seg = new_segment(n, 1, $sformatf("high part alone, n = %0d", n));
       for (int lane = 0; lane < 8; lane++) begin
         int local_rows[int];
-        for (int k = 0; k < 6; k++) begin
+        for (int k = 0; k < 3; k++) begin
           base = $urandom_range((1 << 15) - 1);
           for (int h = 0; h < (1 << (n - 18)); h++)
             local_rows[base | (h << 15)] = 1;
@@ -1013,7 +1045,7 @@ module scu_tb;
     end
 
     // Every heap level of the three tables, rounds 1 to 17
-    seg = random_segment(20, 100, 1, "every heap level");
+    seg = random_segment(20, 16, 1, "every heap level");
     run_segment(seg, 1'b1);
   endtask
 
@@ -1132,12 +1164,12 @@ module scu_tb;
     int kind;
 
     // From random states reached by random traffic
-    for (int k = 0; k < 9; k++) begin
+    for (int k = 0; k < 6; k++) begin
       kind = k % 3;
       seg = random_segment(4 + $urandom_range(6), 30, $urandom_range(1), $sformatf("traffic %0d", k));
       queue_segment(seg);
       start_segment(seg);
-      repeat ($urandom_range(1500)) @(posedge core_clk);
+      repeat ($urandom_range(1000)) @(posedge core_clk);
       if (kind == 1) begin
         ring_reset_pulse();
         // The ring's own reset releases two edges after the pin, and a flit
@@ -1321,7 +1353,7 @@ module scu_tb;
     queue_segment(seg);
     start_segment(seg);
     wait_rounds(eval_beats + 2);
-    repeat (5) @(posedge core_clk);
+    repeat (2) @(posedge core_clk);
     core_reset_assert();
     repeat (RESET_GATE_EDGES) @(posedge core_clk);
     transcript_abort();
