@@ -12,4 +12,5 @@ Specification                       specification.rst      function, arithmetic,
 Interface specification             interface.rst          ports, beat formats, registers, lane protocol,
                                                            requests that meet
 Design review                       design_review.rst      findings, fixes and the tests that cover them
+Integration notes                   integration.rst        outline, pin edges, scan bits, supplies, views
 ==================================  =====================  ==================================================
