@@ -69,9 +69,11 @@ the 32-bit difference ``width - level`` in ``scu_eval``, which is always 0 to
 2, and the finisher's challenge gate in ``scu_chal_bcast``, since the
 finisher waits for a challenge only in its own rounds. The multiplier's
 all-ones carry case in ``scu_m31_mul`` was never reached by 2 million random
-operand pairs. The falling-edge clock of one lane's middle weight table and a
-multiplier slot select in ``scu_ext_mul`` have no test yet. The miss stands in
-the open items with these reasons.
+operand pairs. A multiplier slot select in ``scu_ext_mul`` was reasoned to
+change only the operand of a slot that is not valid in that cycle. The
+falling-edge clock of one lane's middle weight table shows only when two
+different middle-table reads come in consecutive cycles, and no test reaches
+that yet. The miss stands in the open items with these reasons.
 
 Earlier survivors were answered with tests: a late header on each stream in
 turn, and weight entries whose limbs name two lanes, addresses or tables. The
