@@ -2,6 +2,7 @@
 # Makefile: synthesis, floorplan and placement of lane and top
 # ---------------------------------------------------------------------------
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL        := /bin/bash
 .DELETE_ON_ERROR:
@@ -41,7 +42,7 @@ MACRO_LEF_FILES := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
 # the weakest drive strengths, which the platform bars for pin access.
 DONT_USE_CELLS  := DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*
 
-export PLATFORM_DIR LIB_FILES MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES MACRO_LEF_FILES DONT_USE_CELLS
+export PLATFORM_DIR LIB_FILES LIB_FILES_FF MACRO_LIB_FILES TECH_LEF CELL_LEF_FILES MACRO_LEF_FILES DONT_USE_CELLS
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -57,6 +58,8 @@ FLOORPLAN_COMMON := $(SETUP_TCL) flow/common/floorplan_procs.tcl flow/common/sca
 POWER_COMMON     := $(SETUP_TCL) flow/common/check_supply.tcl
 PLACE_COMMON     := $(SETUP_TCL) flow/common/scan_stitch.tcl flow/common/check_macros.tcl \
                     flow/common/check_supply.tcl flow/common/place_reports.tcl
+CTS_COMMON       := $(SETUP_TCL) flow/common/sram_clock.tcl flow/common/stage_reports.tcl
+ROUTE_COMMON     := $(SETUP_TCL) flow/common/stage_reports.tcl $(LIB_FILES_FF)
 
 .PHONY: all lane top synth-lane synth-top floorplan-lane power-lane place-lane abstract-lane \
         floorplan-top power-top place-top picture-lane picture-top counts ci-flow ci-checks \
@@ -111,22 +114,69 @@ $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	  scripts/run_logged.sh $(BUILD)/$(1)/$(2)/$(2).log $(PNR) flow/$(1)/$(2).tcl
 endef
 
+# The top's synthesis times the lane by its placed view. From the floorplan
+# on, the top takes the routed lane's views.
 LANE_VIEWS    := $(LANE)/abstract/scu_lane.lef $(LANE)/abstract/scu_lane_ss.lib
 LANE_VIEW_ENV := LANE_LEF=$(LANE)/abstract/scu_lane.lef LANE_LIB=$(LANE)/abstract/scu_lane_ss.lib
+LANE_FINAL_VIEWS    := $(LANE)/views/scu_lane.lef $(LANE)/views/scu_lane_ss.lib $(LANE)/views/scu_lane_ff.lib
+LANE_FINAL_VIEW_ENV := LANE_LEF=$(LANE)/views/scu_lane.lef LANE_LIB=$(LANE)/views/scu_lane_ss.lib \
+                       LANE_LIB_FF=$(LANE)/views/scu_lane_ff.lib
 
 $(eval $(call stage,scu_lane,floorplan,$(LANE)/synth/scu_lane.v,$(FLOORPLAN_COMMON),))
 $(eval $(call stage,scu_lane,power,$(LANE)/floorplan/floorplan.odb,$(POWER_COMMON),))
 $(eval $(call stage,scu_lane,place,$(LANE)/power/power.odb,$(PLACE_COMMON),))
-$(eval $(call stage,scu_top,floorplan,$(TOP)/synth/scu_top.v,$(FLOORPLAN_COMMON) $(LANE_VIEWS),$(LANE_VIEW_ENV)))
-$(eval $(call stage,scu_top,power,$(TOP)/floorplan/floorplan.odb,$(POWER_COMMON) $(LANE_VIEWS),$(LANE_VIEW_ENV)))
-$(eval $(call stage,scu_top,place,$(TOP)/power/power.odb,$(PLACE_COMMON) $(LANE_VIEWS),$(LANE_VIEW_ENV)))
+$(eval $(call stage,scu_lane,cts,$(LANE)/place/place.odb,$(CTS_COMMON) $(LIB_FILES_FF),TWO_CORNERS=1))
+$(eval $(call stage,scu_lane,grt,$(LANE)/cts/cts.odb,$(ROUTE_COMMON),TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_lane,route,$(LANE)/grt/grt.odb,$(ROUTE_COMMON) flow/common/check_supply.tcl,TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_top,floorplan,$(TOP)/synth/scu_top.v,$(FLOORPLAN_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
+$(eval $(call stage,scu_top,power,$(TOP)/floorplan/floorplan.odb,$(POWER_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
+$(eval $(call stage,scu_top,place,$(TOP)/power/power.odb,$(PLACE_COMMON) flow/scu_top/spares.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
+$(eval $(call stage,scu_top,cts,$(TOP)/place/place.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1))
+$(eval $(call stage,scu_top,grt,$(TOP)/cts/cts.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_top,route,$(TOP)/grt/grt.odb,$(ROUTE_COMMON) flow/common/check_supply.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
 
 floorplan-lane: $(LANE)/floorplan/floorplan.odb
 power-lane: $(LANE)/power/power.odb
 place-lane: $(LANE)/place/place.odb
+cts-lane: $(LANE)/cts/cts.odb
+grt-lane: $(LANE)/grt/grt.odb
+route-lane: $(LANE)/route/route.odb
 floorplan-top: $(TOP)/floorplan/floorplan.odb
 power-top: $(TOP)/power/power.odb
 place-top: $(TOP)/place/place.odb
+cts-top: $(TOP)/cts/cts.odb
+grt-top: $(TOP)/grt/grt.odb
+route-top: $(TOP)/route/route.odb
+
+# ---------------------------------------------------------------------------
+# Final layout: DEF, netlist, parasitics and GDS
+# ---------------------------------------------------------------------------
+# The GDS is merged from the DEF, the cells' layouts and, at the top, the
+# lane's GDS. The fakeram models have no layout.
+CELL_GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_TECH       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+FLOW_UTILS     := $(FLOW_HOME)/util
+
+# final LEVEL, FURTHER LEFS, FURTHER GDS
+define final
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route/route.odb $(3)
+	@echo "== $(1) final layout"
+	@mkdir -p $$(@D)
+	@cp $(BUILD)/$(1)/route/$(1).def $(BUILD)/$(1)/route/$(1).v $(BUILD)/$(1)/route/$(1).spef $$(@D)/
+	@$(PYTHON_EXE) $(FLOW_UTILS)/generate_klayout_tech.py --template $(GDS_TECH) --output $$(@D)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES) $(2) --reference-dir $$(@D) > $$(@D)/gds.log 2>&1
+	@cd $$(@D) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(1).def \
+	  -rd in_files="$(abspath $(CELL_GDS_FILES) $(3))" -rd seal_file="" -rd out_file=$(1).part.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_UTILS)/def2stream.py >> gds.log 2>&1 \
+	  || { tail -20 gds.log; exit 1; }
+	@mv $$(@D)/$(1).part.gds $$@
+endef
+
+$(eval $(call final,scu_lane,,))
+$(eval $(call final,scu_top,$(abspath $(LANE)/views/scu_lane.lef),$(LANE)/final/scu_lane.gds))
+
+final-lane: $(LANE)/final/scu_lane.gds
+final-top: $(TOP)/final/scu_top.gds
 
 # ---------------------------------------------------------------------------
 # Lane views for the top
@@ -147,6 +197,24 @@ $(LANE)/abstract/scu_lane_ss.lib: $(LANE)/abstract/inputs.sha
 	    scripts/run_logged.sh $(LANE)/abstract/abstract_$$corner.log $(PNR) flow/scu_lane/abstract.tcl || exit 1; \
 	done
 
+# Views of the routed lane, with its extracted parasitics and built tree,
+# for the top's clock tree, routing and sign-off.
+
+views-lane: $(LANE)/views/scu_lane_ss.lib
+
+$(LANE)/views/inputs.sha: $(LANE)/final/scu_lane.gds FORCE
+	@scripts/stamp.sh $@ $(LANE)/route/route.odb $(LANE)/route/scu_lane.spef flow/scu_lane/views.tcl $(SETUP_TCL) $(LANE_SDC) -- $(LIB_FILES_TT) $(LIB_FILES_FF)
+
+$(LANE)/views/scu_lane_ss.lib: $(LANE)/views/inputs.sha
+	@echo "== scu_lane routed views"
+	@rm -f $(LANE)/views/scu_lane_*.lib
+	@for corner in ff tt ss; do \
+	  case $$corner in ss) libs="$(LIB_FILES)";; tt) libs="$(LIB_FILES_TT)";; ff) libs="$(LIB_FILES_FF)";; esac; \
+	  LEVEL=scu_lane STAGE_DIR=$(LANE)/views PREVIOUS=$(LANE)/route/route.odb CORNER=$$corner \
+	    CORNER_LIB_FILES="$$libs" CLOCK_TREE=1 SPEF=$(LANE)/route/scu_lane.spef \
+	    scripts/run_logged.sh $(LANE)/views/views_$$corner.log $(PNR) flow/scu_lane/views.tcl || exit 1; \
+	done
+
 # ---------------------------------------------------------------------------
 # Pictures and counts
 # ---------------------------------------------------------------------------
@@ -156,7 +224,7 @@ picture-lane: $(LANE)/place/place.png
 picture-top: $(TOP)/place/place.png
 
 %/place.png: %/place.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ EXTRA_LEFS="$(if $(findstring scu_top,$@),$(LANE)/abstract/scu_lane.lef)" \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ EXTRA_LEFS="$(if $(findstring scu_top,$@),$(LANE)/views/scu_lane.lef)" \
 	  $(VIEWER) flow/common/picture.tcl > $(@:.png=_picture.log) 2>&1
 
 %/place.def: %/place.odb
@@ -203,7 +271,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/place/place.odb
 endef
 
 $(eval $(call checks,scu_lane,,))
-$(eval $(call checks,scu_top,$(LANE_VIEW_ENV),$(LANE)/abstract/scu_lane.lef))
+$(eval $(call checks,scu_top,$(LANE_FINAL_VIEW_ENV),$(LANE)/views/scu_lane.lef))
 
 ci-checks: checks-scu_lane
 check-floorplan: check-floorplan-scu_lane
@@ -233,8 +301,58 @@ equivalence-lane: $(LANE)/place/place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+# ---------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ---------------------------------------------------------------------------
+# Routed netlists by default; CI gives the placed lane netlist. The chain
+# lengths come from the stitch, which placement reports. A missing netlist
+# fails the check rather than starting the flow.
+SCAN_LANE_NETLIST ?= $(LANE)/final/scu_lane.v
+SCAN_TOP_NETLIST  ?= $(TOP)/final/scu_top.v
+
+.PHONY: scan-sim-lane scan-sim-top xprop-top test-scan-checks
+
+scan-sim-lane:
+	@echo "== scu_lane scan shift simulation"
+	@SIM_GATE="$(SIM_GATE)" tests/scan/run.sh scu_lane $(SCAN_LANE_NETLIST) $(LANE)/place/chains.txt
+
+scan-sim-top:
+	@echo "== scu_top scan shift simulation"
+	@SIM_GATE="$(SIM_GATE)" tests/scan/run.sh scu_top $(SCAN_TOP_NETLIST) $(TOP)/place/chains.txt \
+	  $(SCAN_LANE_NETLIST) $(LANE)/place/chains.txt
+
+xprop-rtl:
+	@echo "== scu_top reset from X, RTL"
+	@SIM_RTL="$(SIM_RTL)" tests/xprop/run.sh rtl
+
+xprop-top:
+	@echo "== scu_top reset from X, RTL and netlist"
+	@status=0; \
+	SIM_RTL="$(SIM_RTL)" tests/xprop/run.sh rtl || status=1; \
+	SIM_GATE="$(SIM_GATE)" tests/xprop/run.sh netlist $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  xprop-top"; exit 1; fi; \
+	echo "PASS  xprop-top"
+
+test-scan-checks:
+	@echo "== scan and reset checks on bad inputs"
+	@SIM_RTL="$(SIM_RTL)" SIM_GATE="$(SIM_GATE)" \
+	  LANE_NETLIST=$(LANE)/place/place.v LANE_CHAINS=$(LANE)/place/chains.txt \
+	  TOP_NETLIST=$(TOP)/place/place.v TOP_CHAINS=$(TOP)/place/chains.txt tests/scan/test_bad.sh
+
 # Every check of a landing
 ci:
 	scripts/ci.sh
 
 .PHONY: ci
+
+# ---------------------------------------------------------------------------
+# One layout script on a saved database, for investigation
+# ---------------------------------------------------------------------------
+# make run-script LEVEL=scu_lane FROM=DB SCRIPT=TCL OUT=DIR
+run-script:
+	@mkdir -p $(OUT)
+	LEVEL=$(LEVEL) STAGE_DIR=$(OUT) PREVIOUS=$(FROM) TWO_CORNERS=1 \
+	  $(if $(filter scu_top,$(LEVEL)),$(LANE_FINAL_VIEW_ENV)) \
+	  scripts/run_logged.sh $(OUT)/$(notdir $(basename $(SCRIPT))).log $(PNR) $(SCRIPT)
+
+.PHONY: run-script

@@ -44,3 +44,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Scan flops are swapped and stitched in layout, and the RTL ties scan_out
+# low, so the scan ports are compared in the functional mode only.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

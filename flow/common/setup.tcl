@@ -10,12 +10,29 @@ file mkdir $stage_dir
 # Libraries
 # ---------------------------------------------------------------------------
 # Standard cells come first, because the first library sets the units (ps, fF).
-set corner_libs [expr {[info exists env(CORNER_LIB_FILES)] ? $env(CORNER_LIB_FILES) : $env(LIB_FILES)}]
-foreach lib [concat $corner_libs $env(MACRO_LIB_FILES)] {
-  read_liberty $lib
-}
-if {$level eq "scu_top"} {
-  read_liberty $env(LANE_LIB)
+# From the clock tree on, stages load the slow corner for setup and the fast
+# one for hold. The SRAM views are typical-only and serve both.
+set two_corners [expr {[info exists env(TWO_CORNERS)] && $env(TWO_CORNERS)}]
+if {$two_corners} {
+  define_corners slow fast
+  foreach lib [concat $env(LIB_FILES) $env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $env(LIB_FILES_FF) $env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+  }
+  if {$level eq "scu_top"} {
+    read_liberty -corner slow $env(LANE_LIB)
+    read_liberty -corner fast $env(LANE_LIB_FF)
+  }
+} else {
+  set corner_libs [expr {[info exists env(CORNER_LIB_FILES)] ? $env(CORNER_LIB_FILES) : $env(LIB_FILES)}]
+  foreach lib [concat $corner_libs $env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
+  if {$level eq "scu_top"} {
+    read_liberty $env(LANE_LIB)
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -40,6 +57,11 @@ if {[file extension $previous] eq ".odb"} {
 # ---------------------------------------------------------------------------
 # The flow times the functional mode with scan_en and test_mode free, so
 # that shift paths get hold repair as well. Checks read each mode's own.
+# Behind a built tree the port budgets count from the mean clock arrival,
+# and the clocks are propagated.
+if {[info exists env(CLOCK_TREE)] && $env(CLOCK_TREE)} {
+  set ::clock_tree_built 1
+}
 set sdc_mode [expr {[info exists env(SDC_MODE)] ? $env(SDC_MODE) : "flow"}]
 if {[info exists env(SDC_FILE)]} {
   read_sdc $env(SDC_FILE)
@@ -51,6 +73,9 @@ if {[info exists env(SDC_FILE)]} {
 }
 source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $env(DONT_USE_CELLS)
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 
 set tech      [ord::get_db_tech]
 set block     [ord::get_db_block]

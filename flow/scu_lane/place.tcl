@@ -21,7 +21,10 @@ global_placement -incremental -timing_driven -density $density -skip_io
 # ---------------------------------------------------------------------------
 # Repair and legal placement
 # ---------------------------------------------------------------------------
+# Every port gets a buffer of its own, so that the top's wire ends at one
+# known input pin and each output has a known driver.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement

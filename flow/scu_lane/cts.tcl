@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# cts.tcl: lane clock tree, SRAM clocks and timing repair
+# ---------------------------------------------------------------------------
+source flow/common/setup.tcl
+source flow/common/sram_clock.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The platform prices clock wires at 51 ohm/um. The tree's upper levels run
+# on M5 at 19, so the tree is built and timed with M5 wires.
+set detached [detach_sram_clocks]
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis \
+  -root_buf  BUFx12f_ASAP7_75t_L \
+  -buf_list  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_slew  55 \
+  -max_skew  30
+
+hang_sram_clocks $detached
+
+# ---------------------------------------------------------------------------
+# Constraints behind the tree
+# ---------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, which the constraints
+# take from the built tree once they are read again.
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Hold keeps 10 ps in hand, because flat timing across the levels read hold
+# inside a block up to 6 ps worse than the block alone.
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+source flow/common/stage_reports.tcl
+
+write_db      $stage_dir/cts.odb
+write_def     $stage_dir/cts.def
+write_verilog $stage_dir/cts.v

@@ -1,0 +1,18 @@
+# ---------------------------------------------------------------------------
+# views.tcl: routed lane LEF and timing view of one corner
+# ---------------------------------------------------------------------------
+# One corner a session, or the fast view takes the slow clock-to-output.
+# The view has no port drivers, which write_timing_model would fold into
+# every arc, and scan_en free, so that it keeps the scan arcs. The clocks
+# are propagated, so the arcs carry the lane's own insertion delay.
+set ::scu_view_without_drivers 1
+source flow/common/setup.tcl
+read_spef $env(SPEF)
+
+set corner $env(CORNER)
+write_timing_model -library_name scu_lane_$corner -cell_name scu_lane $stage_dir/scu_lane_$corner.lib
+report_clock_latency > $stage_dir/clock_latency_$corner.txt
+
+if {$corner eq "ss"} {
+  write_abstract_lef $stage_dir/scu_lane.lef
+}
