@@ -60,6 +60,7 @@ PLACE_COMMON     := $(SETUP_TCL) flow/common/scan_stitch.tcl flow/common/check_m
                     flow/common/check_supply.tcl flow/common/place_reports.tcl
 CTS_COMMON       := $(SETUP_TCL) flow/common/sram_clock.tcl flow/common/stage_reports.tcl
 ROUTE_COMMON     := $(SETUP_TCL) flow/common/stage_reports.tcl $(LIB_FILES_FF)
+FIX_COMMON       := $(ROUTE_COMMON) flow/common/routed_fix.tcl tools/routed_repair.tcl flow/common/check_supply.tcl
 
 .PHONY: all lane top synth-lane synth-top floorplan-lane power-lane place-lane abstract-lane \
         floorplan-top power-top place-top picture-lane picture-top counts ci-flow ci-checks \
@@ -127,13 +128,15 @@ $(eval $(call stage,scu_lane,power,$(LANE)/floorplan/floorplan.odb,$(POWER_COMMO
 $(eval $(call stage,scu_lane,place,$(LANE)/power/power.odb,$(PLACE_COMMON),))
 $(eval $(call stage,scu_lane,cts,$(LANE)/place/place.odb,$(CTS_COMMON) $(LIB_FILES_FF),TWO_CORNERS=1))
 $(eval $(call stage,scu_lane,grt,$(LANE)/cts/cts.odb,$(ROUTE_COMMON),TWO_CORNERS=1 CLOCK_TREE=1))
-$(eval $(call stage,scu_lane,route,$(LANE)/grt/grt.odb,$(ROUTE_COMMON) flow/common/check_supply.tcl,TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_lane,route,$(LANE)/grt/grt.odb,$(ROUTE_COMMON),TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_lane,fix,$(LANE)/route/route.odb,$(FIX_COMMON),TWO_CORNERS=1 CLOCK_TREE=1))
 $(eval $(call stage,scu_top,floorplan,$(TOP)/synth/scu_top.v,$(FLOORPLAN_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,power,$(TOP)/floorplan/floorplan.odb,$(POWER_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,place,$(TOP)/power/power.odb,$(PLACE_COMMON) flow/scu_top/spares.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,cts,$(TOP)/place/place.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1))
 $(eval $(call stage,scu_top,grt,$(TOP)/cts/cts.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
-$(eval $(call stage,scu_top,route,$(TOP)/grt/grt.odb,$(ROUTE_COMMON) flow/common/check_supply.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_top,route,$(TOP)/grt/grt.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_top,fix,$(TOP)/route/route.odb,$(FIX_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
 
 floorplan-lane: $(LANE)/floorplan/floorplan.odb
 power-lane: $(LANE)/power/power.odb
@@ -141,12 +144,14 @@ place-lane: $(LANE)/place/place.odb
 cts-lane: $(LANE)/cts/cts.odb
 grt-lane: $(LANE)/grt/grt.odb
 route-lane: $(LANE)/route/route.odb
+fix-lane: $(LANE)/fix/fix.odb
 floorplan-top: $(TOP)/floorplan/floorplan.odb
 power-top: $(TOP)/power/power.odb
 place-top: $(TOP)/place/place.odb
 cts-top: $(TOP)/cts/cts.odb
 grt-top: $(TOP)/grt/grt.odb
 route-top: $(TOP)/route/route.odb
+fix-top: $(TOP)/fix/fix.odb
 
 # ---------------------------------------------------------------------------
 # Final layout: DEF, netlist, parasitics and GDS
@@ -159,10 +164,10 @@ FLOW_UTILS     := $(FLOW_HOME)/util
 
 # final LEVEL, FURTHER LEFS, FURTHER GDS
 define final
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route/route.odb $(3)
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/fix/fix.odb $(3)
 	@echo "== $(1) final layout"
 	@mkdir -p $$(@D)
-	@cp $(BUILD)/$(1)/route/$(1).def $(BUILD)/$(1)/route/$(1).v $(BUILD)/$(1)/route/$(1).spef $$(@D)/
+	@cp $(BUILD)/$(1)/fix/$(1).def $(BUILD)/$(1)/fix/$(1).v $(BUILD)/$(1)/fix/$(1).spef $$(@D)/
 	@$(PYTHON_EXE) $(FLOW_UTILS)/generate_klayout_tech.py --template $(GDS_TECH) --output $$(@D)/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES) $(2) --reference-dir $$(@D) > $$(@D)/gds.log 2>&1
 	@cd $$(@D) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(1).def \
@@ -203,15 +208,15 @@ $(LANE)/abstract/scu_lane_ss.lib: $(LANE)/abstract/inputs.sha
 views-lane: $(LANE)/views/scu_lane_ss.lib
 
 $(LANE)/views/inputs.sha: $(LANE)/final/scu_lane.gds FORCE
-	@scripts/stamp.sh $@ $(LANE)/route/route.odb $(LANE)/route/scu_lane.spef flow/scu_lane/views.tcl $(SETUP_TCL) $(LANE_SDC) -- $(LIB_FILES_TT) $(LIB_FILES_FF)
+	@scripts/stamp.sh $@ $(LANE)/fix/fix.odb $(LANE)/fix/scu_lane.spef flow/scu_lane/views.tcl $(SETUP_TCL) $(LANE_SDC) -- $(LIB_FILES_TT) $(LIB_FILES_FF)
 
 $(LANE)/views/scu_lane_ss.lib: $(LANE)/views/inputs.sha
 	@echo "== scu_lane routed views"
 	@rm -f $(LANE)/views/scu_lane_*.lib
 	@for corner in ff tt ss; do \
 	  case $$corner in ss) libs="$(LIB_FILES)";; tt) libs="$(LIB_FILES_TT)";; ff) libs="$(LIB_FILES_FF)";; esac; \
-	  LEVEL=scu_lane STAGE_DIR=$(LANE)/views PREVIOUS=$(LANE)/route/route.odb CORNER=$$corner \
-	    CORNER_LIB_FILES="$$libs" CLOCK_TREE=1 SPEF=$(LANE)/route/scu_lane.spef \
+	  LEVEL=scu_lane STAGE_DIR=$(LANE)/views PREVIOUS=$(LANE)/fix/fix.odb CORNER=$$corner \
+	    CORNER_LIB_FILES="$$libs" CLOCK_TREE=1 SPEF=$(LANE)/fix/scu_lane.spef \
 	    scripts/run_logged.sh $(LANE)/views/views_$$corner.log $(PNR) flow/scu_lane/views.tcl || exit 1; \
 	done
 

@@ -131,13 +131,16 @@ set core_scan_outputs [get_ports $core_scan_out]
 set ring_scan_input   [get_ports scan_in\[$ring_chain\]]
 set ring_scan_output  [get_ports scan_out\[$ring_chain\]]
 
-set_input_delay  {*}$core_edge -max 500 $core_scan_inputs
+# The scan ports take the 400 ps that the limits give test pins in this
+# mode. The lane chains of the north row cross a south lane on M7, about
+# 200 um with no room for a buffer, and missed a 500 ps budget by 23 ps.
+set_input_delay  {*}$core_edge -max 400 $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0   $core_scan_inputs
-set_output_delay {*}$core_edge -max 500 $core_scan_outputs
+set_output_delay {*}$core_edge -max 400 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0   $core_scan_outputs
-set_input_delay  {*}$ring_edge -max 500 $ring_scan_input
+set_input_delay  {*}$ring_edge -max 400 $ring_scan_input
 set_input_delay  {*}$ring_edge -min 0   $ring_scan_input
-set_output_delay {*}$ring_edge -max 500 $ring_scan_output
+set_output_delay {*}$ring_edge -max 400 $ring_scan_output
 set_output_delay {*}$ring_edge -min 0   $ring_scan_output
 
 # test_mode and scan_en change only between test phases, many cycles apart,

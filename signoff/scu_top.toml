@@ -33,10 +33,13 @@ synth = "build/flow/scu_top/synth/scu_top.v"
 def   = "build/flow/scu_top/final/scu_top.def"
 gds   = "build/flow/scu_top/final/scu_top.gds"
 
-# The lanes are hardened blocks. Without views, an early run gives each the
-# ports of its RTL and no arcs.
+# The lanes are hardened blocks, timed by the routed lane's views. Without
+# them, an early run gives each the ports of its RTL and no arcs.
 [[macro]]
 name  = "scu_lane"
+lef   = "build/flow/scu_lane/views/scu_lane.lef"
+gds   = "build/flow/scu_lane/final/scu_lane.gds"
+lib   = { slow = "build/flow/scu_lane/views/scu_lane_ss.lib", typical = "build/flow/scu_lane/views/scu_lane_tt.lib", fast = "build/flow/scu_lane/views/scu_lane_ff.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -45,3 +48,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Scan flops are swapped and stitched in layout, and the RTL ties scan_out
+# low, so the scan ports are compared in the functional mode only.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

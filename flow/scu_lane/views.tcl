@@ -13,6 +13,9 @@ set corner $env(CORNER)
 write_timing_model -library_name scu_lane_$corner -cell_name scu_lane $stage_dir/scu_lane_$corner.lib
 report_clock_latency > $stage_dir/clock_latency_$corner.txt
 
+# The LEF blocks every layer that the lane uses over its whole area. With
+# the routed shapes kept instead, the top's wires met the lane's own wires at
+# its pins and were read as shorts.
 if {$corner eq "ss"} {
-  write_abstract_lef $stage_dir/scu_lane.lef
+  write_abstract_lef -bloat_occupied_layers $stage_dir/scu_lane.lef
 }

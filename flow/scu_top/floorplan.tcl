@@ -7,27 +7,33 @@ source flow/common/floorplan_procs.tcl
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# Four lanes a row, flush with the west and east core edges, with 10 um
-# channels between them. The die is 2:1, and whatever height the two lane
-# rows leave is the spine. Lanes stand on a 0.432 um grid, a multiple of
-# both the site and the M5 track pitch, so that their pins meet the top's
-# tracks.
+# Four lanes a row with 10 um channels between them, and the spine between
+# the rows. Every long top wire inside the spine runs east-west on M2, M4
+# and M6, so the spine's height sets its routing room: at 45 um (the height
+# that lanes flush with both core edges leave) global routing overflowed by
+# over 20,000 tracks there. The spine is therefore 90 um high, and the 2:1
+# die leaves an end column of top cells west and east of the lane rows.
+# Lanes stand on a 0.432 um grid, a multiple of both the site and the M5
+# track pitch, so that their pins meet the top's tracks.
 set lane_master  scu_lane
 set channel      10.0
 set lane_grid    0.432
 set aspect       2.0
+set spine_target 90.0
 
 set lane_width  [master_width $lane_master]
 set lane_height [master_height $lane_master]
 set lane_pitch  [snap_to [expr {$lane_width + $channel}] $lane_grid ceil]
 set core_margin [snap_to 1.08 $lane_grid ceil]
-set width       [snap_sites [expr {3 * $lane_pitch + $lane_width}] ceil]
-set die_width   [expr {$width + 2 * $core_margin}]
-set height      [snap_rows [expr {$die_width / $aspect - 2 * $core_margin}]]
+set height      [snap_rows [expr {2 * $lane_height + $spine_target}]]
 set die_height  [expr {$height + 2 * $core_margin}]
-set spine       [expr {$height - 2 * $lane_height}]
-if {$spine < 30.0} {
-  error "floorplan: the spine is $spine um high, too low for the top's cells and buses"
+set die_width   [expr {$aspect * $die_height}]
+set width       [snap_sites [expr {$die_width - 2 * $core_margin}] floor]
+set die_width   [expr {$width + 2 * $core_margin}]
+set lanes_width [expr {3 * $lane_pitch + $lane_width}]
+set end_width   [snap_to [expr {($width - $lanes_width) / 2}] $lane_grid floor]
+if {$end_width < 0} {
+  error "floorplan: the lane rows are wider than the core"
 }
 
 initialize_floorplan -site $site_name \
@@ -45,8 +51,8 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 set spine       [expr {$core_top - $core_y - 2 * $lane_height}]
 set spine_south [expr {$core_y + $lane_height}]
 set spine_north [expr {$core_top - $lane_height}]
-puts [format "floorplan: die %.2f x %.2f um, lanes %.2f x %.2f um, spine %.2f um" \
-  $die_width $die_height $lane_width $lane_height $spine]
+puts [format "floorplan: die %.2f x %.2f um, lanes %.2f x %.2f um, spine %.2f um, end columns %.2f um" \
+  $die_width $die_height $lane_width $lane_height $spine $end_width]
 
 # ---------------------------------------------------------------------------
 # Lanes
@@ -54,7 +60,7 @@ puts [format "floorplan: die %.2f x %.2f um, lanes %.2f x %.2f um, spine %.2f um
 # Lanes 0 to 3 form the north row west to east as placed (R0), lanes 4 to 7
 # the south row mirrored (MX), so every lane's port edge faces the spine.
 for {set column 0} {$column < 4} {incr column} {
-  set x [format %.3f [expr {$core_x + $column * $lane_pitch}]]
+  set x [format %.3f [expr {$core_x + $end_width + $column * $lane_pitch}]]
   place_macro -macro_name [find_macro $lane_master "^u_lane$column\$"] \
     -location [list $x [expr {$core_top - $lane_height}]] -orientation R0 -exact
   place_macro -macro_name [find_macro $lane_master "^u_lane[expr {$column + 4}]\$"] \
@@ -135,8 +141,8 @@ port_region transcript_ports [expr {$core_right - $port_width}] $core_right {
 # the south edge, where the lanes' chains end.
 set spine_low  [expr {$spine_south + $halo}]
 set spine_high [expr {$spine_north - $halo}]
-set north_from [expr {$core_x + $lane_pitch}]
-set north_to   [expr {$core_x + 2 * $lane_pitch + $lane_width}]
+set north_from [expr {$core_x + $end_width + $lane_pitch}]
+set north_to   [expr {$core_x + $end_width + 2 * $lane_pitch + $lane_width}]
 
 # The top's own chains (scan_in pins that no lane takes) get their pins in
 # pairs, spread evenly under the spine's length, so that the stitch can end
@@ -165,20 +171,43 @@ foreach port [get_ports {test_mode scan_en scan_in* scan_out*}] {
 set_io_pin_constraint -region bottom:* -pin_names $test_pins
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
+# A pin that would land on one that the pin placer put down moves east by
+# whole lane-grid steps until it is clear.
+set taken {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMin] == 0} {
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+proc clear_of {x taken} {
+  foreach other [lsort -real $taken] {
+    if {abs($other - $x) < 0.3} {
+      set x [expr {$x + $::lane_grid}]
+    }
+  }
+  return $x
+}
+
 set pin_pitch  [expr {($core_right - $spare_east) / [llength $top_chains]}]
 set pin_offset 1.0
 set index 0
 foreach chain $top_chains {
-  set x [expr {$spare_east + ($index + 0.5) * $pin_pitch}]
   foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
     foreach pin [[$block findBTerm $name] getBPins] {
       odb::dbBPin_destroy $pin
     }
   }
+  set x [clear_of [expr {$spare_east + ($index + 0.5) * $pin_pitch}] $taken]
   place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] \
     -pin_size {0.024 0.084} -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + $pin_offset}] 0] \
+  lappend taken $x
+  set x [clear_of [expr {$x + $pin_offset}] $taken]
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x 0] \
     -pin_size {0.024 0.084} -force_to_die_boundary
+  lappend taken $x
   incr index
 }
 
@@ -189,6 +218,6 @@ source flow/common/scan_replace.tcl
 source flow/common/check_macros.tcl
 
 write_settings $stage_dir/settings.json [dict create \
-  level $level aspect $aspect channel_um [expr {$lane_pitch - $lane_width}] halo_um $halo spine_um $spine \
+  level $level aspect $aspect channel_um [expr {$lane_pitch - $lane_width}] halo_um $halo spine_um $spine end_um $end_width \
   spare_um $spare_width routing_layers $routing_layers]
 write_db $stage_dir/floorplan.odb

@@ -6,15 +6,16 @@ source flow/common/setup.tcl
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
-# The spine holds the top's cells at about a third of its room, so a target
-# density of 0.6 keeps the buses short without crowding the spine.
+# The spine and end columns hold the top's cells at about a tenth of their
+# room, so a target density of 0.6 keeps the multipliers and buses compact.
 set density 0.60
 
 global_placement -timing_driven -density $density -skip_io
 
 # ---------------------------------------------------------------------------
-# Scan chains
+# ECO spares and scan chains
 # ---------------------------------------------------------------------------
+source flow/scu_top/spares.tcl
 source flow/common/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $density -skip_io
 

@@ -16,9 +16,10 @@ set_voltage_domain -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # The supply pins are the M9 straps. M8 and M9 form the mesh, M7 straps
 # take it down over every lane and the spine, and the spine's cells have
-# the lane grid's own M1/M2 rails and M5/M6 straps under it. Via cut
-# pitches of 0.078 um (V6) and 0.114 um (V8) keep the deck's spacing,
-# which pdngen's default arrays break.
+# the lane grid's own M1/M2 rails and M5/M6 straps under it. V6 cuts go at
+# 0.34 by 0.08 um and V8 cuts at 0.114 um to keep the deck's cut spacing,
+# which pdngen's default arrays break. At 0.078 um, V6 arrays on the M7
+# straps still broke it in 256 places at the first detailed route.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -30,7 +31,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -39,7 +40,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 # Each lane's supply pins are its M6 straps, which the M7 straps cross.
 define_pdn_grid -name lanes -macro -cells scu_lane -orient {R0 MX} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

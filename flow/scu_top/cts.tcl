@@ -1,0 +1,48 @@
+# ---------------------------------------------------------------------------
+# cts.tcl: top clock trees and timing repair
+# ---------------------------------------------------------------------------
+source flow/common/setup.tcl
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+# The lanes are sinks of core_clk with the insertion delay that their timing
+# views give, so the tree reaches their clock pins that much earlier than the
+# top's own registers. The platform prices clock wires at 51 ohm/um; the
+# upper levels run on M5 at 19.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis \
+  -root_buf  BUFx12f_ASAP7_75t_L \
+  -buf_list  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_slew  55 \
+  -max_skew  30
+
+# ---------------------------------------------------------------------------
+# Constraints behind the tree
+# ---------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Hold keeps 10 ps in hand, as in the lane.
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+source flow/common/stage_reports.tcl
+
+write_db      $stage_dir/cts.odb
+write_def     $stage_dir/cts.def
+write_verilog $stage_dir/cts.v
