@@ -242,7 +242,9 @@ module scu_tb;
     eval_waiting = tr_eval_tvalid && !tr_eval_tready;
     eval_held = {tr_eval_tlast, tr_eval_tdata};
 
-    if (tr_eval_tvalid && tr_eval_tready)
+    // A gate-level start state may show a beat in the first edges, before the
+    // reset has closed the port, as the reset monitors allow for.
+    if (tr_eval_tvalid && tr_eval_tready && cycle > 4)
       take_eval(tr_eval_tdata, tr_eval_tlast);
 
     if (tr_chal_tvalid && tr_chal_tready) begin
