@@ -62,7 +62,7 @@ CTS_COMMON       := $(SETUP_TCL) flow/common/sram_clock.tcl flow/common/stage_re
 ROUTE_COMMON     := $(SETUP_TCL) flow/common/stage_reports.tcl $(LIB_FILES_FF)
 FIX_COMMON       := $(ROUTE_COMMON) flow/common/routed_fix.tcl tools/routed_repair.tcl flow/common/check_supply.tcl
 
-.PHONY: all lane top synth-lane synth-top floorplan-lane power-lane place-lane abstract-lane \
+.PHONY: picture-final all lane top synth-lane synth-top floorplan-lane power-lane place-lane abstract-lane \
         floorplan-top power-top place-top picture-lane picture-top counts ci-flow ci-checks \
         equivalence-lane check-floorplan test-checks checks-scu_lane checks-scu_top \
         check-floorplan-scu_lane check-floorplan-scu_top clean-flow FORCE
@@ -235,6 +235,17 @@ picture-top: $(TOP)/place/place.png
 %/place.def: %/place.odb
 	@test -f $@
 
+# Final layouts, routing included
+picture-final: $(LANE)/final/scu_lane.png $(TOP)/final/scu_top.png
+
+%/final/scu_lane.png: %/final/scu_lane.gds
+	QT_QPA_PLATFORM=offscreen DEF=$(@:.png=.def) IMAGE=$@ EXTRA_LEFS="" \
+	  $(VIEWER) flow/common/picture.tcl > $(@:.png=_picture.log) 2>&1
+
+%/final/scu_top.png: %/final/scu_top.gds
+	QT_QPA_PLATFORM=offscreen DEF=$(@:.png=.def) IMAGE=$@ EXTRA_LEFS="$(LANE)/views/scu_lane.lef" \
+	  $(VIEWER) flow/common/picture.tcl > $(@:.png=_picture.log) 2>&1
+
 counts: $(LANE)/synth/scu_lane.v
 	@scripts/count_cells.py $(LANE)/synth/scu_lane.v
 
@@ -343,6 +354,53 @@ test-scan-checks:
 	@SIM_RTL="$(SIM_RTL)" SIM_GATE="$(SIM_GATE)" \
 	  LANE_NETLIST=$(LANE)/place/place.v LANE_CHAINS=$(LANE)/place/chains.txt \
 	  TOP_NETLIST=$(TOP)/place/place.v TOP_CHAINS=$(TOP)/place/chains.txt tests/scan/test_bad.sh
+
+# ---------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ---------------------------------------------------------------------------
+# Utilization, clock skew and insertion, the SLVT share and the sum of the
+# levels' static drops, on the final layouts and each level's sign-off
+# output.
+LANE_OUT     ?= build/signoff/scu_lane
+TOP_OUT      ?= build/signoff/scu_top
+TARGETS_DIR  := build/targets
+TARGET_LEFS  := $(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)
+TARGET_MODES := func shift capture
+
+# spef_of OUT, CORNER, ROLE: the parasitics that a sign-off run extracted
+spef_of       = $(firstword $(wildcard $(1)/parasitics/*$(2)*.spef $(1)/parasitics/$(3)*.spef))
+
+.PHONY: check-targets test-targets
+
+check-targets:
+	@echo "== targets of the final layouts"
+	@status=0; \
+	scripts/check_targets.py --level scu_lane --out $(TARGETS_DIR)/scu_lane \
+	  --def $(LANE)/final/scu_lane.def --synth $(LANE)/synth/scu_lane.v --lef $(TARGET_LEFS) \
+	  --slow-libs $(LIB_FILES) $(MACRO_LIB_FILES) --fast-libs $(LIB_FILES_FF) $(MACRO_LIB_FILES) \
+	  --spef slow=$(call spef_of,$(LANE_OUT),SS,slow) fast=$(call spef_of,$(LANE_OUT),FF,fast) \
+	  --sdc $(foreach mode,$(TARGET_MODES),$(mode)=constraints/scu_lane.$(mode).sdc) \
+	  --signoff $(LANE_OUT) || status=1; \
+	scripts/check_targets.py --level scu_top --out $(TARGETS_DIR)/scu_top \
+	  --def $(TOP)/final/scu_top.def --lef $(TARGET_LEFS) $(LANE)/views/scu_lane.lef \
+	  --slow-libs $(LIB_FILES) $(MACRO_LIB_FILES) $(LANE)/views/scu_lane_ss.lib \
+	  --fast-libs $(LIB_FILES_FF) $(MACRO_LIB_FILES) $(LANE)/views/scu_lane_ff.lib \
+	  --spef slow=$(call spef_of,$(TOP_OUT),SS,slow) fast=$(call spef_of,$(TOP_OUT),FF,fast) \
+	  --sdc $(foreach mode,$(TARGET_MODES),$(mode)=constraints/scu_top.$(mode).sdc) \
+	  --signoff $(TOP_OUT) --lane-signoff $(LANE_OUT) --lane-clocks $(TARGETS_DIR)/scu_lane/clocks.json \
+	  || status=1; \
+	exit $$status
+
+# Each target check must fail on its bad input in tests/cases. The clock
+# cases run on the placed DEFs as they stand, which this target does not
+# rebuild, and a missing one fails its case.
+test-targets:
+	@echo "== target checks on bad inputs"
+	@TARGET_LEFS="$(TARGET_LEFS)" SLVT_LEF=$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  SLOW_LIBS="$(LIB_FILES) $(MACRO_LIB_FILES)" LANE_DEF=$(LANE)/place/place.def \
+	  LANE_SYNTH=$(LANE)/synth/scu_lane.v TOP_DEF=$(TOP)/place/place.def \
+	  LANE_LEF=$(LANE)/views/scu_lane.lef LANE_LIB=$(LANE)/views/scu_lane_ss.lib \
+	  OUT=$(TARGETS_DIR)/tests scripts/test_targets.sh
 
 # Every check of a landing
 ci:
