@@ -69,8 +69,8 @@ FIX_COMMON       := $(ROUTE_COMMON) flow/common/routed_fix.tcl tools/routed_repa
 FORCE:
 
 all: lane top
-lane: place-lane abstract-lane
-top: place-top
+lane: final-lane views-lane
+top: final-top
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -401,6 +401,35 @@ test-targets:
 	  LANE_SYNTH=$(LANE)/synth/scu_lane.v TOP_DEF=$(TOP)/place/place.def \
 	  LANE_LEF=$(LANE)/views/scu_lane.lef LANE_LIB=$(LANE)/views/scu_lane_ss.lib \
 	  OUT=$(TARGETS_DIR)/tests scripts/test_targets.sh
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+# Both levels from the RTL to GDS, the sign-off command on the lane and then
+# on the top (the top's run reads the lane's), and the project's own checks
+# on the final layouts. Every step runs even after one fails, with one
+# result line each, and the target fails if any of them did.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_STEPS := signoff-lane signoff-top scan-sim-lane scan-sim-top xprop-top test-scan-checks \
+                 flat-timing check-targets test-targets
+
+.PHONY: signoff signoff-lane signoff-top
+
+signoff-lane: $(LANE)/final/scu_lane.gds
+	signoff run signoff/scu_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_OUT)
+
+signoff-top: $(TOP)/final/scu_top.gds
+	signoff run signoff/scu_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_OUT)
+
+signoff: final-lane views-lane final-top picture-final
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=PASS; else result=FAIL; failed="$$failed $$step"; fi; \
+	  echo "$$result  signoff $$step, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  signoff:$$failed"; exit 1; fi; \
+	echo "PASS  signoff"
 
 # Every check of a landing
 ci:

@@ -11,13 +11,11 @@ Gwalior-SCU integration notes
 ========
 
 The block is one instance of ``scu_top``, a 2:1 rectangle of
-884.25 x 442.15 um in the trial floorplan (run record of the lane and top
-trial placement).
-It holds eight copies of the hardened lane ``scu_lane`` (212.87 x 197.10 um),
-lanes 0 to 3 in the north row as placed and lanes 4 to 7 in the south row
-mirrored about the x axis, so that every lane's port edge faces the spine.
-These figures come from placement and will move with the clock tree and
-routing. The block is not signed off.
+958.28 x 479.14 um (run record of the first full pass). It holds eight copies
+of the hardened lane ``scu_lane`` (209.30 x 193.32 um), lanes 0 to 3 in the
+north row as placed and lanes 4 to 7 in the south row mirrored about the x
+axis, so that every lane's port edge faces the 90 um spine. The block is not
+signed off.
 
 2. Pins and edges
 =================
@@ -48,7 +46,7 @@ revision reserves.
 Signals use M1 to M6 inside a lane and M1 to M7 at the top. The supply mesh
 is M8 and M9, with the M9 straps as the block's supply pins, and drops
 through M7 to the lanes' M6 straps. The static drop budget is 2.0% of the
-supply at the top and 1.0% inside a lane. Drop has not been measured yet.
+supply at the top and 1.0% inside a lane.
 
 4. Timing at the boundary
 =========================
@@ -56,13 +54,16 @@ supply at the top and 1.0% inside a lane. Drop has not been measured yet.
 Port budgets count from the mean clock arrival at the port registers, as the
 specification's timing section gives them (base revision: transcript 550 ps,
 ingest 400 ps, ring 40% of its period). The lane's views (LEF and Liberty at
-SS, TT and FF) are written from the placed lane with ideal clocks, one corner
-a session and with no port drivers, so they are estimates until the lane is
-routed.
+SS, TT and FF) are written from the routed lane with its extracted
+parasitics and built clock tree, one corner a session and with no port
+drivers.
 
 5. Views
 ========
 
-``make lane`` and ``make top`` build each level through placement and write
-the lane's LEF and Liberty views under ``build/flow``. The GDS, routed
-netlists, SPEF and the final SDC of both revisions are not built yet.
+``make lane`` and ``make top`` build each level to its final layout under
+``build/flow/LEVEL/final``: DEF, GDS (the top's with the lane's merged in),
+netlist and SPEF. The lane's LEF and its Liberty views at SS, TT and FF lie
+under ``build/flow/scu_lane/views``. The LEF blocks every layer that the lane
+uses over its whole area, so the top routes over a lane on M7 alone. The
+final SDC of the ECO revision is not built yet.

@@ -681,18 +681,22 @@ between the macro channels and the ports.
 -----------------
 
 The block is a 2:1 rectangle with the top's spine running west to east through
-the middle and four lanes above and below it. Lane columns are separated by
-plain channels of 12 um, the most allowed, which carry no cells. The spine
-is 40 um high, which gives about 1,110 tracks on M2, 830 on M4 and 625 on M6,
-about 2,570 in all. Its 620 or so bus wires (row and weight bus, challenge
-broadcast, reducer chain) then take about a quarter of them.
-With an 8 um margin at each edge for pin access and the supply mesh, the
-outline follows::
+the middle, four lanes above and four below it, and a column of top cells at
+each end. Lane columns are separated by plain channels of 10 um, which carry
+no cells. Every long wire inside the spine runs east-west on M2, M4 and M6,
+since the lanes leave the top only M7 above them, so the spine's height sets
+its routing room. A 45 um spine, the height that the lanes leave when the
+rows fill the width of a 2:1 die, overflowed global routing by over 20,000
+tracks. The spine is therefore 90 um high, which gives about 2,300 tracks on
+M2, 1,870 on M4 and 1,400 on M6, and the 2:1 outline then leaves the end
+columns. With the lane's 209.30 x 193.32 um, a core margin of 1.296 um and
+lanes on a 0.432 um grid, the outline follows::
 
-    height = 2 × 183 + 40 + 2 × 8 = 422 um
-    width  = 2 × 422 = 844 um
-    lane columns and channels = 4 × 182 + 3 × 12 = 764 um
-    left at each end of the spine = (844 − 764 − 2 × 8) / 2 = 32 um
+    height      = 2 x 193.32 + 89.64 + 2 x 1.296 = 479.14 um
+    width       = 2 x 479.14 = 958.28 um
+    lane rows   = 4 x 209.30 + 3 x 10.15 = 867.67 um
+    end columns = (958.28 - 2 x 1.296 - 867.67) / 2 = 44.01 um,
+                  43.63 um on the lane grid, the rest at the east end
 
 The west end holds the merger and its skid registers beside the ingest pins,
 and the east end holds the challenge and evaluation port registers beside the
@@ -731,7 +735,25 @@ insertion delay, which is taken from the lane's timing view and checked by
 flat timing of the whole block. The SRAM clock pins hang on the register tree
 rather than on a tree of their own, so that the macros' clock arrives with
 that of their registers and their 50 ps hold requirement does not cost
-thousands of buffers.
+thousands of buffers. Each SRAM gets a leaf buffer of its own beside its
+clock pin, fed from the nearest net that feeds the register leaves.
+
+The trees are held to the targets below, which the project's own check
+measures on the final layouts at the slow and fast corners, from the tree's
+own arrivals without the timing derates.
+
+==============================================  ===============================
+Figure                                          Target
+==============================================  ===============================
+skew at register and SRAM clock pins, a level   at most 50 ps (5% of the period)
+lane insertion plus the top's arrival at the    within 30 ps of the mean arrival
+lane clock pin                                  at the top's registers
+clock-pin slew at the typical corner            at most 60 ps (sign-off check)
+final utilization of a level                    at most 70%
+==============================================  ===============================
+
+The utilization limit keeps room for routing; the top's figure counts its own
+cells over the core area that the lanes leave.
 
 10. Power
 =========
