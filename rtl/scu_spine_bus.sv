@@ -25,11 +25,14 @@ module scu_spine_bus
 
   localparam int COLUMNS = LANES / 2;
 
-  logic         stage_valid_q [COLUMNS];
-  logic [2:0]   stage_op_q    [COLUMNS];
-  logic [2:0]   stage_lane_q  [COLUMNS];
-  logic [16:0]  stage_addr_q  [COLUMNS];
-  logic [123:0] stage_data_q  [COLUMNS];
+  // Packed, because each column's payload registers have a gated clock of
+  // their own, and an unpacked array of them reads as one memory with a
+  // write port on each clock, which netlist readers cannot map to flops.
+  logic [COLUMNS-1:0]         stage_valid_q;
+  logic [COLUMNS-1:0][2:0]    stage_op_q;
+  logic [COLUMNS-1:0][2:0]    stage_lane_q;
+  logic [COLUMNS-1:0][16:0]   stage_addr_q;
+  logic [COLUMNS-1:0][123:0]  stage_data_q;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     logic         feed_valid;
