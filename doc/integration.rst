@@ -29,8 +29,8 @@ Pins                                  Edge    Note
 ``in_a_*``, ``in_b_*``, ``in_c_*``    west    beside the merger's skid registers
 ``core_clk``, ``core_rst_n``          west
 ``tr_chal_*``, ``tr_eval_*``          east    beside the transcript port registers
-``ring_in_*``, ``ring_out_*``         north
-``ring_clk``, ``ring_rst_n``          north
+``ring_in_*``, ``ring_out_*``         north   above the west end column
+``ring_clk``, ``ring_rst_n``          north   above the west end column
 ``test_mode``, ``scan_en``            south
 ``scan_in``, ``scan_out``             south   152 chains, the top's spread along the edge
 ====================================  ======  ==========================================

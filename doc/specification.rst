@@ -720,8 +720,9 @@ ring_clk, ring_rst_n              north
 test_mode, scan_en, ``scan_*``    south
 ================================  =====================================
 
-Ring pins are routed on M7 over a lane or down the middle channel to
-``scu_ring`` in the spine. Lanes route on M1 to M6 and the top on M1 to M7,
+Ring pins lie on the north edge above the west end column, where their port
+buffers and ``scu_ring`` stand beside them. Routed over a lane, 200 um of M7
+with no room for a buffer broke the slew limit at the spine. Lanes route on M1 to M6 and the top on M1 to M7,
 and M8 and M9 carry power. East-west buses in the spine use M2, M4 and M6,
 because the top's M7 runs north-south and is the only top layer over the
 lanes. Every lane port lies on the lane's spine edge.

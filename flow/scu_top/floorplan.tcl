@@ -137,12 +137,13 @@ port_region transcript_ports [expr {$core_right - $port_width}] $core_right {
 # ---------------------------------------------------------------------------
 # Ingest and the core clock and reset on the west edge, transcript on the
 # east edge, both within the spine's height. Ring pins on the north edge
-# over the middle lanes and their channel, routed down on M7. Test pins on
+# above the west end column, where their port buffers stand beside them: over
+# a lane, 200 um of unbuffered M7 broke the slew limit at the spine. Test pins on
 # the south edge, where the lanes' chains end.
 set spine_low  [expr {$spine_south + $halo}]
 set spine_high [expr {$spine_north - $halo}]
-set north_from [expr {$core_x + $end_width + $lane_pitch}]
-set north_to   [expr {$core_x + $end_width + 2 * $lane_pitch + $lane_width}]
+set north_from $core_x
+set north_to   [expr {$core_x + $end_width}]
 
 # The top's own chains (scan_in pins that no lane takes) get their pins in
 # pairs, spread evenly under the spine's length, so that the stitch can end
