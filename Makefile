@@ -326,7 +326,7 @@ clean-flow:
 SCAN_LANE_NETLIST ?= $(LANE)/final/scu_lane.v
 SCAN_TOP_NETLIST  ?= $(TOP)/final/scu_top.v
 
-.PHONY: scan-sim-lane scan-sim-top xprop-top test-scan-checks
+.PHONY: scan-sim-lane scan-sim-top xprop-rtl xprop-top test-scan-checks
 
 scan-sim-lane:
 	@echo "== scu_lane scan shift simulation"

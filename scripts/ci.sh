@@ -43,14 +43,20 @@ signoff_step() {
 # Reference model
 step model python3 model/check_model.py
 
-# Function of each level: lock, design, bench and mutants
+# Function of each level: lock, design, bench, mutants and coverage
 step lane-function signoff_step "$out/lane-function" signoff/scu_lane.toml \
-  --only lock,design,bench,mutants -j 8 --out "$out/signoff/scu_lane.function"
+  --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff/scu_lane.function"
 step top-function signoff_step "$out/top-function" signoff/scu_top.toml \
-  --only lock,design,bench,mutants -j 8 --out "$out/signoff/scu_top.function"
+  --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff/scu_top.function"
+
+# Reset from X on the RTL
+step xprop make xprop-rtl
 
 # Synthesis, the lane through placement, flow checks and equivalence
 step flow make ci-flow
+
+# Scan shift through the placed lane's chains
+step lane-scan make scan-sim-lane SCAN_LANE_NETLIST=build/flow/scu_lane/place/place.v
 
 # Constraints and taps of each level before routing
 step lane-early signoff_step "$out/lane-early" signoff/scu_lane.toml \
