@@ -62,6 +62,14 @@ set_input_delay {*}$core_edge -min 0   [get_ports core_rst_n]
 set_input_delay {*}$ring_edge -max 500 [get_ports ring_rst_n]
 set_input_delay {*}$ring_edge -min 0   [get_ports ring_rst_n]
 
+# Each pin also feeds its own reset synchronizer, whose output test_mode
+# bypasses, and the other domain's synchronizer of its reset state, which is
+# a crossing into a first stage as in the functional mode. Neither path has
+# a hold check; their setup stays timed at the test clock.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to [get_pins *_reset.u_sync.stage1_q*/D]
+set_false_path -hold -from [get_ports ring_rst_n] -to $core_sync_inputs
+set_false_path -hold -from [get_ports core_rst_n] -to $ring_sync_inputs
+
 # ---------------------------------------------------------------------------
 # Ingest, west edge (core_clk)
 # ---------------------------------------------------------------------------
