@@ -403,6 +403,35 @@ test-targets:
 	  OUT=$(TARGETS_DIR)/tests scripts/test_targets.sh
 
 # ---------------------------------------------------------------------------
+# Flat timing of the top with its eight lanes
+# ---------------------------------------------------------------------------
+# Each level's final netlist and extracted parasitics from its sign-off run,
+# every mode at SS and FF, one session at a time (up to 10 GB each).
+flat-timing:
+	@echo "== flat timing"
+	@LIB_FILES_FF="$(LIB_FILES_FF)" scripts/flat_timing.sh $(LANE_OUT) $(TOP_OUT) build/flat
+
+# The check must fail on each bad input that tests/cases makes.
+test-flat-timing:
+	@echo "== flat timing on bad inputs"
+	@LIB_FILES_FF="$(LIB_FILES_FF)" tests/cases/flat_timing_bad.sh $(LANE_OUT) $(TOP_OUT) build/flat/tests
+
+# Stand-ins for the sign-off outputs, from a stage's DEF of each level. The
+# layouts are not made here, so that this never starts a layout run.
+STANDIN_STAGE ?= place
+
+flat-standin:
+	@echo "== flat timing stand-ins from $(STANDIN_STAGE)"
+	@mkdir -p build/flat/standin
+	@for level in scu_lane scu_top; do \
+	  LEVEL=$$level STANDIN_DIR=build/flat/standin/$$level PLACED_DEF=$(BUILD)/$$level/$(STANDIN_STAGE)/$(STANDIN_STAGE).def \
+	    $(LANE_FINAL_VIEW_ENV) openroad -threads 4 -no_init -exit flow/common/flat_standin.tcl \
+	    > build/flat/standin/$$level.log 2>&1 || { tail -20 build/flat/standin/$$level.log; exit 1; }; \
+	done
+
+.PHONY: flat-timing test-flat-timing flat-standin
+
+# ---------------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 # Both levels from the RTL to GDS, the sign-off command on the lane and then
@@ -411,7 +440,7 @@ test-targets:
 # result line each, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := signoff-lane signoff-top scan-sim-lane scan-sim-top xprop-top test-scan-checks \
-                 flat-timing check-targets test-targets
+                 flat-timing test-flat-timing check-targets test-targets
 
 .PHONY: signoff signoff-lane signoff-top
 

@@ -1,0 +1,62 @@
+#!/bin/bash
+# ---------------------------------------------------------------------------
+# flat_timing_bad.sh: flat timing fails on each bad input
+# ---------------------------------------------------------------------------
+# flat_timing_bad.sh LANE_OUT TOP_OUT [WORK_DIR], from the project root
+set -u
+
+lane_out=$(realpath "$1")
+top_out=$(realpath "$2")
+work=${3:-build/flat/tests}
+passed=0
+failed=0
+
+# expect_failure NAME TEXT LANE TOP: func mode at SS must fail with TEXT
+expect_failure() {
+  local name=$1 text=$2 lane=$3 top=$4
+  local status line
+  FLAT_MODES=func FLAT_CORNERS=SS scripts/flat_timing.sh "$lane" "$top" "$work/$name" > "$work/$name.log" 2>&1
+  status=$?
+  line=$(tail -n 1 "$work/$name.log")
+  if [ "$status" -eq 0 ]; then
+    echo "FAIL  $name: the run passed on a bad input"
+    failed=$((failed + 1))
+  elif [[ $line == FAIL*"$text"* ]]; then
+    echo "PASS  $name: ${line:0:140}"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name: failed without '$text': ${line:0:140}"
+    failed=$((failed + 1))
+  fi
+}
+
+# copy_level FROM TO: links to a level's outputs, to be replaced one by one
+copy_level() {
+  rm -rf "$2"
+  mkdir -p "$2/layout" "$2/parasitics"
+  ln -s "$1/layout/final.v" "$2/layout/final.v"
+  for spef in "$1"/parasitics/*.spef; do
+    ln -s "$spef" "$2/parasitics/$(basename "$spef")"
+  done
+}
+
+# Lane 5's master missing from the top netlist
+copy_level "$top_out" "$work/inputs/top_unlinked"
+rm "$work/inputs/top_unlinked/layout/final.v"
+sed -f tests/cases/flat_lane_unlinked.sed "$top_out/layout/final.v" > "$work/inputs/top_unlinked/layout/final.v"
+expect_failure lane_unlinked "unlinked: module scu_lane_unbuilt" "$lane_out" "$work/inputs/top_unlinked"
+
+# Lane SPEF cut off after its first tenth
+copy_level "$lane_out" "$work/inputs/lane_spef_cut"
+rm "$work/inputs/lane_spef_cut/parasitics/SS.spef"
+size=$(stat -c %s "$lane_out/parasitics/SS.spef")
+head -c $((size / 10)) "$lane_out/parasitics/SS.spef" > "$work/inputs/lane_spef_cut/parasitics/SS.spef"
+expect_failure lane_spef_cut "without parasitics" "$work/inputs/lane_spef_cut" "$top_out"
+
+# Top SPEF missing
+copy_level "$top_out" "$work/inputs/top_spef_missing"
+rm "$work/inputs/top_spef_missing/parasitics/SS.spef"
+expect_failure top_spef_missing "missing" "$lane_out" "$work/inputs/top_spef_missing"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
