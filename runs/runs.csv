@@ -5,3 +5,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area u
 2026-12-25-top-placement-timing,2026-12-25,scu_top,place,-3549.5,-49150.8,27.8,0.0961,n/a,334729,"before; test_mode and scan_en free at 1 ns; func constraints on the same placement -819.9 / -43607.2"
 2026-12-25-top-placement-timing,2026-12-25,scu_top,place,-30.5,-41.4,34.1,0.0967,n/a,334880,"test_mode held at 0, scan_en on a 10 ns virtual clock; chain pins spread, ends by the pins; every port buffered; closed_q at the east edge; func -30.5 / -41.4"
 2026-12-25-top-placement-timing,2026-12-25,scu_lane,place,24.2,0.0,-2.9,0.0988,n/a,21956,"chain ends by the pins; hold miss on scan_in[9] to its first flop, left to hold repair"
+2026-12-26-first-full-pass,2026-12-26,scu_top,grt,-495.4,-282945.0,-53.8,2015 edges,n/a,335009,"45 um spine, density 0.6; overflow in the middle of the spine on M2, M4, M6"
+2026-12-26-first-full-pass,2026-12-26,scu_top,grt,-597.0,-613597.8,-33.3,17772 edges,n/a,n/a,"45 um spine, density 0.4, routability-driven placement: worse"
+2026-12-26-first-full-pass,2026-12-26,scu_top,route,-36.7,-1557.7,-7.6,224 edges (free tracks),649,n/a,"90 um spine; V6 cut spacing on the supply and shorts at lane pins; did not converge"
+2026-12-26-first-full-pass,2026-12-26,scu_lane,fix,50.3,0.0,13.1,1 edge (free tracks),0,22666,"final: SRAM leaf buffers, port buffers, 6,955 hold buffers; SIGNOFF PASS"
+2026-12-26-first-full-pass,2026-12-26,scu_top,fix,9.2,0.0,11.6,386 edges (free tracks),0,336529,"final: 90 um spine, ring pins over the west end column, denser M7-M9 straps; area with the lanes"
