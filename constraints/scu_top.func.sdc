@@ -13,11 +13,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # Mode
 # ---------------------------------------------------------------------------
 # Test mode and scan shifting are off in this mode. The layout flow leaves
-# scan_en free, so that the shift paths get hold repair. It holds test_mode
-# at 0 as well, because the paths that test_mode opens belong to the 10 ns
-# test modes.
-set_case_analysis 0 [get_ports test_mode]
+# scan_en and test_mode free, so that the shift paths and the reset pins'
+# test-mode paths get hold repair as well; the setup of the paths that they
+# open belongs to the 10 ns test modes (see Resets and Test below).
 if {![info exists ::scu_scan_controls_free]} {
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -76,8 +76,21 @@ set core_reset_nets  [get_nets {u_core_reset.port_rst_n u_core_reset.logic_rst_n
 set ring_reset_nets  [get_nets u_ring_reset.logic_rst_n]
 set core_reset_muxes [get_pins -of_objects $core_reset_nets -filter "direction == output"]
 set ring_reset_muxes [get_pins -of_objects $ring_reset_nets -filter "direction == output"]
-set_false_path -from [get_ports core_rst_n] -through $core_reset_muxes
-set_false_path -from [get_ports ring_rst_n] -through $ring_reset_muxes
+# The layout flow keeps the hold check on these paths. In the test modes
+# they carry the reset pins as synchronous inputs with a minimum input delay
+# of 0 from the mean clock arrival, as here, so the flow's hold repair
+# serves those modes too; their setup belongs to the 10 ns test clocks.
+# Where a pin's path ends on the other domain's synchronizer, it is a
+# crossing with no hold check, as in the test modes.
+if {[info exists ::scu_scan_controls_free]} {
+  set_false_path -setup -from [get_ports core_rst_n] -through $core_reset_muxes
+  set_false_path -setup -from [get_ports ring_rst_n] -through $ring_reset_muxes
+  set_false_path -hold  -from [get_ports ring_rst_n] -to $core_sync_inputs
+  set_false_path -hold  -from [get_ports core_rst_n] -to $ring_sync_inputs
+} else {
+  set_false_path -from [get_ports core_rst_n] -through $core_reset_muxes
+  set_false_path -from [get_ports ring_rst_n] -through $ring_reset_muxes
+}
 
 # ---------------------------------------------------------------------------
 # Ingest, west edge (core_clk)
@@ -145,20 +158,20 @@ set_output_delay {*}$ring_edge -min 0   $ring_scan_output
 
 # test_mode and scan_en change only between test phases, many cycles apart,
 # so they start at the edge.
-set_input_delay {*}$core_edge 0 [get_ports test_mode]
 if {![info exists ::scu_scan_controls_free]} {
-  set_input_delay {*}$core_edge 0 [get_ports scan_en]
+  set_input_delay {*}$core_edge 0 [get_ports {test_mode scan_en}]
 }
 
-# The flow leaves scan_en free, yet it switches only between shift and
-# capture, whose clocks run at 10 ns. So it is timed against a virtual 10 ns
-# test clock, and the multicycle from that clock gives its tree to every
-# scan flop, clock gate and lane the whole test cycle. The lanes' views need
-# it, because their own scan_en trees take most of 1 ns. Hold stays at the
+# The flow leaves scan_en and test_mode free, yet scan_en switches only
+# between shift and capture, whose clocks run at 10 ns, and test_mode only
+# between test phases. So both are timed against a virtual 10 ns test clock,
+# and the multicycle from that clock gives its tree to every scan flop,
+# clock gate and lane the whole test cycle. The lanes' views need it,
+# because their own scan_en trees take most of 1 ns. Hold stays at the
 # launching edge.
 if {[info exists ::scu_scan_controls_free]} {
   create_clock -name scan_clk -period 10000
-  set_input_delay -clock scan_clk 0 [get_ports scan_en]
+  set_input_delay -clock scan_clk 0 [get_ports {scan_en test_mode}]
   set_multicycle_path -setup 10 -from [get_clocks scan_clk] -to [get_clocks core_clk]
   set_multicycle_path -hold  9  -from [get_clocks scan_clk] -to [get_clocks core_clk]
 }
