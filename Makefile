@@ -337,6 +337,18 @@ scan-sim-top:
 	@SIM_GATE="$(SIM_GATE)" tests/scan/run.sh scu_top $(SCAN_TOP_NETLIST) $(TOP)/place/chains.txt \
 	  $(SCAN_LANE_NETLIST) $(LANE)/place/chains.txt
 
+# Reducer bound and merge rate: checks bound into the top over every bench
+# run, and each seen failing on the fault that it targets
+bench-targets:
+	@echo "== reducer bound and merge rate, every bench run"
+	@SIM_RTL="$(SIM_RTL)" BUILD=$(BUILD)/bench_targets tb/targets.sh
+
+test-bench-targets:
+	@echo "== reducer bound and merge rate on faulty RTL"
+	@SIM_RTL="$(SIM_RTL)" BUILD=$(BUILD)/bench_targets_faults tests/cases/throughput_faults.sh
+
+.PHONY: bench-targets test-bench-targets
+
 xprop-rtl:
 	@echo "== scu_top reset from X, RTL"
 	@SIM_RTL="$(SIM_RTL)" tests/xprop/run.sh rtl

@@ -55,3 +55,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+# Branches that no input reaches. The rest of coverage/uncovered.txt stays
+# listed.
+[[coverage.exclude]]
+module = "scu_m31_mul"
+text   = ["end else if (both_full) begin"]
+reason = "pair_carry is never all ones for any operand pair, so both_full never holds; tb/scu_m31_mul_carry.ys proves it on the RTL"
+
+[[coverage.exclude]]
+module = "scu_ext_mul"
+text   = ["default: begin"]
+reason = "both defaults serve KIND_BASE_BASE, which no requester issues: scu_eval asks for EXT_EXT, BASE_EXT and BASE_PAIR, and scu_bind for EXT_EXT and BASE_EXT"
+
+[[coverage.exclude]]
+module = "scu_lane_ctrl"
+text   = ["default: begin"]
+reason = "state is assigned only the six values of state_t, so the two spare codes never occur"

@@ -52,6 +52,7 @@ module scu_tb;
   logic         ring_out_valid;
   logic [47:0]  ring_out_data;
   logic [scu_pkg::SCAN_CHAINS-1:0] scan_out;
+  logic         test_mode = 1'b0;
 
   initial
     for (int s = 0; s < 3; s++) begin
@@ -88,7 +89,7 @@ module scu_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        ('0),
     .scan_out       (scan_out)
@@ -143,6 +144,7 @@ module scu_tb;
   bit        stream_hold[3];
   longint    accepted_beats[3];
   longint    tlast_cycle[3];
+  longint    row_cycle[3][$];
 
   initial
     for (int s = 0; s < 3; s++) begin
@@ -160,6 +162,8 @@ module scu_tb;
         accepted_beats[s] = accepted_beats[s] + 1;
         if (in_tlast[s])
           tlast_cycle[s] = cycle;
+        if (in_tdata[s][63:60] == 4'h0)
+          row_cycle[s].push_back(cycle);
       end
 
       // AXI4-Stream: a presented beat stays until it is taken
@@ -367,7 +371,6 @@ module scu_tb;
   logic [2:0] core_sync = 3'b000;
   logic [1:0] ring_sync = 2'b00;
   int         core_release_checks = 0;
-  bit         test_mode_on = 1'b0;
 
   // The first edges are skipped, because a gate-level start state may hold the
   // synchronizer flops at 1 until the reset has reached them.
@@ -378,7 +381,11 @@ module scu_tb;
       check(tr_chal_tready == 1'b0, "tr_chal_tready while the core is in reset");
       check(tr_eval_tvalid == 1'b0, "tr_eval_tvalid while the core is in reset");
     end
-    core_sync <= {core_sync[1:0], core_rst_n};
+    // In test mode the synchronizer follows the pin, so only the port flop is left
+    if (test_mode)
+      core_sync <= {3{core_rst_n}};
+    else
+      core_sync <= {core_sync[1:0], core_rst_n};
   end
 
   // Challenge ready from the fourth edge that samples core_rst_n high, so seen at the fifth
@@ -398,7 +405,7 @@ module scu_tb;
   always @(posedge ring_clk) begin
     if (!ring_sync[1] && ring_edges > 3)
       check(ring_out_valid == 1'b0, "ring_out_valid while the ring is in reset");
-    ring_sync <= {ring_sync[0], ring_rst_n};
+    ring_sync <= test_mode ? {2{ring_rst_n}} : {ring_sync[0], ring_rst_n};
     ring_edges <= ring_edges + 1;
   end
 
@@ -418,7 +425,9 @@ module scu_tb;
   always @(tr_chal_tready)    core_changes.push_back($realtime);
   always @(tr_eval_tvalid)    core_changes.push_back($realtime);
   always @(tr_eval_tlast)     core_changes.push_back($realtime);
-  always @(ring_out_valid)    ring_changes.push_back($realtime);
+  always @(ring_out_valid)
+    if (!test_mode)
+      ring_changes.push_back($realtime);
 
   always @(negedge core_clk) begin
     while (core_changes.size() > 0) begin
@@ -513,8 +522,10 @@ module scu_tb;
     return qm31_pack(random_value(), random_value(), random_value(), random_value());
   endfunction
 
-  // Header on every stream and the weight tables of a random tau
-  function automatic scu_segment new_segment(int n, int weight_mode, string name);
+  // Header on every stream and the weight tables of a random tau. A nonzero
+  // base_variable takes base_value for that variable of tau.
+  function automatic scu_segment new_segment(int n, int weight_mode, string name,
+                                             int base_variable = 0, m31_t base_value = '0);
     scu_segment seg;
     seg = new(n, next_number);
     next_number = (next_number % 255) + 1;
@@ -525,6 +536,8 @@ module scu_tb;
       seg.tau[v] = random_ext();
       seg.challenge[v] = random_ext();
     end
+    if (base_variable != 0)
+      seg.tau[base_variable] = qm31_base(base_value);
     for (int s = 0; s < 3; s++)
       seg.push(s, header_beat(seg.number));
     if (n >= 4 && n <= 20)
@@ -692,6 +705,36 @@ module scu_tb;
     return eval_cycle[m] - last_beat - waits;
   endfunction
 
+  // Every stream carries the same rows and never stalls, so once all three
+  // skid buffers hold rows the merger must take one beat of each stream in
+  // every cycle. The first two beats of a stream may wait in its buffer.
+  function automatic void check_dense_ingest(int rows);
+    longint first;
+    longint gaps;
+    int     taken;
+    first = 0;
+    for (int s = 0; s < 3; s++) begin
+      check(row_cycle[s].size() == rows,
+            $sformatf("stream %0d: %0d row beats taken, expected %0d", s, row_cycle[s].size(), rows));
+      if (row_cycle[s].size() > 2 && row_cycle[s][2] > first)
+        first = row_cycle[s][2];
+    end
+    for (int s = 0; s < 3; s++) begin
+      gaps = 0;
+      taken = 0;
+      for (int k = 1; k < row_cycle[s].size(); k++)
+        if (row_cycle[s][k] > first) begin
+          taken++;
+          if (row_cycle[s][k] != row_cycle[s][k - 1] + 1)
+            gaps++;
+        end
+      check(gaps == 0, $sformatf("stream %0d: %0d gaps in the row beats of a dense stretch", s, gaps));
+      if (s == 0)
+        $display("ingest: %0d row beats a stream in %0d cycles once every buffer held rows", taken,
+                 row_cycle[s][row_cycle[s].size() - 1] - first);
+    end
+  endfunction
+
   // ===========================================================================
   // Tests
   // ===========================================================================
@@ -708,7 +751,10 @@ module scu_tb;
         rows.push_back((lane << 17) | k);
     add_rows(seg, rows, 0);
     seg.close();
+    for (int s = 0; s < 3; s++)
+      row_cycle[s].delete();
     run_segment(seg);
+    check_dense_ingest(2048);
     figure = lane_cycles(17);
     $display("FIGURE lane_cycles %0d", figure);
     $display("FIGURE lane_multipliers %0d", MULTIPLIERS);
@@ -1015,14 +1061,22 @@ module scu_tb;
   // ---------------------------------------------------------------------------
   // Weight tables
   // ---------------------------------------------------------------------------
+  localparam int BACK_TO_BACK_ROWS[6] = '{2759, 22639, 48395, 48635, 56369, 115235};
+
   task automatic test_weights();
     scu_segment seg;
     int rows[$];
     int base;
 
-    // Pair indices 0 and 32,768 differ in the high part alone
-    seg = new_segment(20, 0, "lane rows 0 and 65536");
+    // Pair indices 0 and 32,768 differ in the high part alone. In lanes 1 to
+    // 7 the round-1 groups close a middle block in the cycle after the
+    // end-of-round weight read, and both middle table reads must keep their
+    // own addresses.
+    seg = new_segment(20, 0, "lane rows 0 and 65536, middle reads back to back");
     rows = '{0, 65536};
+    for (int lane = 1; lane < 8; lane++)
+      foreach (BACK_TO_BACK_ROWS[k])
+        rows.push_back((lane << 17) | BACK_TO_BACK_ROWS[k]);
     add_rows(seg, rows, 0);
     seg.close();
     run_segment(seg, 1'b1);
@@ -1049,7 +1103,89 @@ module scu_tb;
     // Every heap level of the three tables, rounds 1 to 17
     seg = random_segment(20, 16, 1, "every heap level");
     run_segment(seg, 1'b1);
+
+    run_segment(p_limb_segment(12), 1'b1);
+    run_segment(cancel_segment(8), 1'b1);
   endtask
+
+  // The same tables with every zero weight limb sent as p
+  function automatic scu_segment p_limb_segment(int n);
+    scu_segment made;
+    scu_segment seg;
+    logic [63:0] beat;
+    int rows[$];
+    int replaced;
+    made = new_segment(n, 1, "weight limbs sent as p");
+    for (int lane = 0; lane < 8; lane++)
+      lane_rows(n, lane, 12, rows);
+    add_rows(made, rows, 1);
+    seg = new(made.n, made.number);
+    seg.name = made.name;
+    seg.tau = made.tau;
+    seg.challenge = made.challenge;
+    replaced = 0;
+    for (int s = 0; s < 3; s++)
+      for (int k = 0; k < made.stream[s].size(); k++) begin
+        beat = made.stream[s].get(k);
+        if (beat[63:60] == 4'h2 && beat[30:0] == 31'd0) begin
+          beat[30:0] = P;
+          replaced++;
+        end
+        seg.push(s, beat);
+      end
+    seg.close();
+    check(replaced > 0, "no weight limb was sent as p");
+    return seg;
+  endfunction
+
+  // Lanes 0 and 1 hold the same lane-local rows of table C alone, lane 1 with
+  // the values of lane 0 times -(1 - t) / t, where t = tau(n - 2) is a base
+  // value. The lane factors differ by t / (1 - t), so the two lanes' sums
+  // cancel in every lane round, and each nonzero limb adds up to p exactly in
+  // the reducer.
+  function automatic scu_segment cancel_segment(int n);
+    scu_segment seg;
+    m31_t t;
+    m31_t scale;
+    m31_t value;
+    int m;
+    int local_rows[$];
+    m31_t values[$];
+    m = n - 3;
+    t = m31_t'($urandom_range(2, 32'h7FFF_FFFE));
+    seg = new_segment(n, 0, "lane sums that cancel", n - 2, t);
+    scale = m31_sub(31'd0, m31_mul(m31_sub(31'd1, t), m31_inverse(t)));
+    lane_rows(n, 0, 12, local_rows);
+    local_rows.sort();
+    foreach (local_rows[k]) begin
+      value = m31_t'($urandom_range(1, 32'h7FFF_FFFE));
+      values.push_back(value);
+      seg.push(2, row_beat(local_rows[k], value));
+    end
+    foreach (local_rows[k])
+      seg.push(2, row_beat((1 << m) | local_rows[k], m31_mul(values[k], scale)));
+    seg.close();
+    model.run(seg);
+    for (int j = 0; j < m; j++)
+      check(seg.evals[j] == '0, $sformatf("cancelling lanes: model sums of round %0d not zero", j + 1));
+    return seg;
+  endfunction
+
+  function automatic m31_t m31_inverse(m31_t x);
+    m31_t result;
+    m31_t power;
+    int unsigned exponent;
+    result = 31'd1;
+    power = x;
+    exponent = 32'h7FFF_FFFD;
+    while (exponent != 0) begin
+      if (exponent[0])
+        result = m31_mul(result, power);
+      power = m31_mul(power, power);
+      exponent = exponent >> 1;
+    end
+    return result;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Reset of one domain alone
@@ -1137,6 +1273,45 @@ module scu_tb;
     ring_reset_pulse();
     expect_status("ring reset after done", 32'h0000_0002);
     run_segment(random_segment(8, 30, 1, "after ring reset"));
+
+    test_mode_resets();
+  endtask
+
+  // In test mode both synchronizers follow their pins. The core's port flops
+  // close at the first edge that samples core_rst_n low, and the ring takes a
+  // flit in its first cycle after ring_rst_n rises.
+  task automatic test_mode_resets();
+    logic [47:0] response;
+    bit          arrived;
+    test_mode = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    check(tr_chal_tready == 1'b1, "tr_chal_tready before a core reset in test mode");
+    core_reset_assert();
+    @(posedge core_clk);
+    #(0.1);
+    check(tr_chal_tready == 1'b0, "tr_chal_tready open after the first edge of a core reset in test mode");
+    transcript_abort();
+    repeat (core_reset_cycles()) @(posedge core_clk);
+    core_reset_release();
+    expect_idle("after a core reset in test mode");
+
+    ring_reset_assert();
+    repeat (3) @(posedge ring_clk);
+    ring_received.delete();
+    ring_send.push_back(flit(1'b0, ID, 32'd0));
+    repeat (3) @(posedge ring_clk);
+    check(ring_received.size() == 0, "response to a flit sent during a ring reset in test mode");
+    ring_reset_release();
+    ring_send.push_back(flit(1'b0, ID, 32'd0));
+    ring_wait(response, arrived);
+    check(arrived && response == {4'd0, 1'b0, 1'b1, 2'd0, ID, 32'h05C0_0001},
+          $sformatf("flit in the first ring cycle after a ring reset in test mode: %h", response));
+    run_segment(random_segment(6, 20, 0, "in test mode"));
+
+    repeat (4) @(posedge ring_clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    run_segment(random_segment(6, 20, 0, "after test mode"));
   endtask
 
   // ---------------------------------------------------------------------------
