@@ -29,6 +29,10 @@ SYNTH_REF     = $(SYNTH_TOOL) ref --threads 4 $(addprefix --lib ,$(LIB_FILES) $(
 # PNR SCRIPT
 PNR          := $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit
 
+# FLAT_TIMER SCRIPT: flat timing of the top with its lanes' netlists, a
+# mode and corner a session
+FLAT_TIMER   := $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit
+
 # STEP_SCRIPT=SCRIPT PNR_STRICT: the same, stopping at any warning of a
 # constraint that names nothing, of a gap that check_setup finds, or of
 # anything else dropped or guessed.
