@@ -418,15 +418,15 @@ test-targets:
 # Flat timing of the top with its eight lanes
 # ---------------------------------------------------------------------------
 # Each level's final netlist and extracted parasitics from its sign-off run,
-# every mode at SS and FF, one session at a time (up to 10 GB each).
+# every mode at SS and FF, one session at a time.
 flat-timing:
 	@echo "== flat timing"
-	@LIB_FILES_FF="$(LIB_FILES_FF)" scripts/flat_timing.sh $(LANE_OUT) $(TOP_OUT) build/flat
+	@FLAT_TIMER="$(FLAT_TIMER)" LIB_FILES_FF="$(LIB_FILES_FF)" scripts/flat_timing.sh $(LANE_OUT) $(TOP_OUT) build/flat
 
 # The check must fail on each bad input that tests/cases makes.
 test-flat-timing:
 	@echo "== flat timing on bad inputs"
-	@LIB_FILES_FF="$(LIB_FILES_FF)" tests/cases/flat_timing_bad.sh $(LANE_OUT) $(TOP_OUT) build/flat/tests
+	@FLAT_TIMER="$(FLAT_TIMER)" LIB_FILES_FF="$(LIB_FILES_FF)" tests/cases/flat_timing_bad.sh $(LANE_OUT) $(TOP_OUT) build/flat/tests
 
 # Stand-ins for the sign-off outputs, from a stage's DEF of each level. The
 # layouts are not made here, so that this never starts a layout run.

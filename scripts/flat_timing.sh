@@ -18,12 +18,11 @@ out=${3:-build/flat}
 clocks=${FLAT_CLOCKS:-propagated}
 modes=${FLAT_MODES:-func shift capture}
 corners=${FLAT_CORNERS:-SS FF}
-sta=${STA:-sta}
+# FLAT_TIMER is the timer's command up to the script's name (tools/).
+timer=${FLAT_TIMER:-}
 
-# A session with a built tree takes close to 10 GB, most of it for clock
-# reconvergence, so sessions run one at a time unless told otherwise.
+# Sessions run one at a time unless told otherwise.
 jobs=${FLAT_JOBS:-1}
-threads=${FLAT_THREADS:-4}
 
 # corner_libs CORNER: the corner's cells, then the typical-only SRAM views
 corner_libs() {
@@ -37,6 +36,7 @@ corner_libs() {
 # Inputs
 # ---------------------------------------------------------------------------
 missing=""
+[ -n "$timer" ] || missing="$missing FLAT_TIMER"
 for file in "$lane_out/layout/final.v" "$top_out/layout/final.v"; do
   [ -s "$file" ] || missing="$missing $file"
 done
@@ -50,8 +50,10 @@ for corner in $corners; do
     [ -s "$file" ] || missing="$missing $file"
   done
 done
+# Another folder of constraints may be given, for the checks on bad inputs
+sdc_dir=${FLAT_SDC_DIR:-constraints}
 for mode in $modes; do
-  [ -s "constraints/scu_top.$mode.sdc" ] || missing="$missing constraints/scu_top.$mode.sdc"
+  [ -s "$sdc_dir/scu_top.$mode.sdc" ] || missing="$missing $sdc_dir/scu_top.$mode.sdc"
 done
 if [ -n "$missing" ]; then
   echo "FAIL  flat timing: missing$missing"
@@ -73,11 +75,11 @@ session() {
   fi
   start=$(date +%s)
   $measure FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_CLOCKS=$clocks FLAT_LIBS="$(corner_libs "$2")" \
-    FLAT_SDC=constraints/scu_top.$1.sdc FLAT_RESULT=$dir/result.txt \
+    FLAT_SDC=$sdc_dir/scu_top.$1.sdc FLAT_RESULT=$dir/result.txt \
     TOP_NETLIST=$top_out/layout/final.v LANE_NETLIST=$lane_out/layout/final.v \
     TOP_SPEF=$top_out/parasitics/$2.spef LANE_SPEF=$out/spef/lane_$2_ports.spef \
     LANE_INNER_SPEF=$out/spef/lane_$2_inner.spef \
-    "$sta" -no_init -no_splash -threads "$threads" -exit flow/common/flat_timing.tcl > "$dir/sta.log" 2>&1
+    $timer flow/common/flat_timing.tcl > "$dir/timer.log" 2>&1
   echo "$?" > "$dir/exit"
   echo $(( $(date +%s) - start )) > "$dir/seconds"
 }
@@ -139,8 +141,8 @@ for corner in $corners; do
     memory=$(awk '{ printf "%.1f", $1 / 1048576 }' "$dir/memory_kb" 2>/dev/null)
     if [ ! -f "$result" ] || ! grep -q '^complete' "$result"; then
       reason=$(awk '$1 == "fail" { sub(/^fail  /, ""); print; exit }' "$result" 2>/dev/null)
-      reasons="$reasons; ${reason:-$mode/$corner ended early, see $dir/sta.log}"
-      printf '%-8s %-6s %s\n' "$mode" "$corner" "not timed: ${reason:-see $dir/sta.log}" >> "$report"
+      reasons="$reasons; ${reason:-$mode/$corner ended early, see $dir/timer.log}"
+      printf '%-8s %-6s %s\n' "$mode" "$corner" "not timed: ${reason:-see $dir/timer.log}" >> "$report"
       continue
     fi
     unclocked=$(value "$result" unclocked)

@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
 # flat_timing.tcl: top and lanes timed flat, one mode and corner
 # ---------------------------------------------------------------------------
-# Run in sta from the project root. Figures and any failure go to the
-# result file, one per line, for the wrapper to collect.
+# Run in the timer (FLAT_TIMER, tools/) from the project root. Figures and
+# any failure go to the result file, one per line, for the wrapper to
+# collect.
 
 # ---------------------------------------------------------------------------
 # Results
@@ -66,8 +67,11 @@ set linked [link_design -no_black_boxes scu_top]
 set link_messages [sta::redirect_string_end]
 puts -nonewline $link_messages
 if {!$linked || ![sta::network_is_linked]} {
-  set first [lindex [split [string trim $link_messages] "\n"] 0]
-  fail "unlinked: [regsub {^Warning [0-9]+: \S+ line [0-9]+, } $first {}]"
+  # The first message that names what is missing; a note that no LEF was
+  # read comes first in some timers and says nothing of it.
+  set lines [lsearch -all -inline -not [split [string trim $link_messages] "\n"] {*No LEF*}]
+  set first [lindex $lines 0]
+  fail "unlinked: [regsub {^(Warning [0-9]+|\[WARNING [A-Z]+-[0-9]+\]):? (\S+ line [0-9]+[,:] )?} $first {}]"
 }
 
 set lanes [get_cells -quiet -filter "ref_name == scu_lane" *]
@@ -152,16 +156,70 @@ if {[llength $unannotated] > 0} {
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
+
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival of the top's own registers, as in the top's sign-off, where each
+# lane is a timing view. Flat, the lanes' registers would join that mean.
+# So once the SDC has loaded the clock-arrival helper, its list of
+# registers is cut to those outside the lanes.
+set ::flat_lane_names [lmap lane $lanes {get_full_name $lane}]
+
+proc flat_drop_lane_pins {found} {
+  set kept {}
+  dict for {key pins} $found {
+    dict set kept $key {}
+    dict for {pin value} $pins {
+      set first [lindex [split [get_full_name $pin] /] 0]
+      if {$first ni $::flat_lane_names} {
+        dict set kept $key $pin $value
+      }
+    }
+  }
+  return $kept
+}
+
+proc flat_wrap_arrival_helper {} {
+  set wrapped 0
+  foreach helper {sinks latencies} {
+    if {[info commands ::clock_arrival::$helper] eq ""} {
+      continue
+    }
+    catch {rename ::clock_arrival::${helper}_all {}}
+    rename ::clock_arrival::$helper ::clock_arrival::${helper}_all
+    proc ::clock_arrival::$helper {args} \
+      "flat_drop_lane_pins \[::clock_arrival::${helper}_all {*}\$args\]"
+    incr wrapped
+  }
+  if {$wrapped == 0} {
+    fail "the SDC's clock-arrival helper has none of the procedures that flat timing restricts"
+  }
+  set ::flat_helper_wrapped 1
+}
+
+rename ::source ::flat_source
+proc ::source {args} {
+  set code [catch {uplevel 1 [list ::flat_source {*}$args]} result options]
+  if {$code == 0 && [file tail [lindex $args end]] eq "sdc.tcl"} {
+    flat_wrap_arrival_helper
+  }
+  return -options $options $result
+}
+
 if {[catch {read_sdc $env(FLAT_SDC)} message]} {
   fail "SDC $env(FLAT_SDC) does not load: $message"
 }
+rename ::source {}
+rename ::flat_source ::source
 if {$clocks eq "propagated"} {
+  if {![info exists ::flat_helper_wrapped]} {
+    fail "the SDC did not load the clock-arrival helper, so the port reference is unknown"
+  }
   set_propagated_clock [all_clocks]
 }
 
 # The SDC's mean arrival timed the design before its port delays were set.
 # Those arrivals are dropped, so that the final search starts afresh with
-# the whole SDC; the sessions measured below 10 GB ran this way.
+# the whole SDC.
 sta::arrivals_invalid
 progress "constraints read"
 
@@ -192,8 +250,7 @@ progress "timed"
 # ---------------------------------------------------------------------------
 # Late rising arrival at each clock pin, with the reference pin that the
 # SDC's port budgets count from. A pin that no rising edge reaches leaves its
-# register untimed, which fails the run. The kit's clock gates pass no rising
-# edge in this timer while their test enable is held at 1 (scan shift).
+# register untimed, which fails the run.
 set sram_cells [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
 set sram_pins  [get_pins -quiet -of_objects $sram_cells -filter "is_register_clock"]
 set sram_names [lmap pin $sram_pins {get_full_name $pin}]
@@ -202,9 +259,15 @@ set groups [dict create top {} sram {}]
 foreach lane $lanes {
   dict set groups [get_full_name $lane] {}
 }
+# Each pin counts once, though the register list may hold the SRAMs too.
 set unclocked {}
+set seen [dict create]
 foreach pin [concat $sram_pins [all_registers -clock core_clk -clock_pins]] {
   set name    [get_full_name $pin]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
   set arrival [get_property $pin arrival_max_rise]
   if {!($arrival > -1e20 && $arrival < 1e20)} {
     lappend unclocked $name

@@ -15,7 +15,7 @@ failed=0
 expect_failure() {
   local name=$1 text=$2 lane=$3 top=$4
   local status line
-  FLAT_MODES=func FLAT_CORNERS=SS scripts/flat_timing.sh "$lane" "$top" "$work/$name" > "$work/$name.log" 2>&1
+  FLAT_MODES=func FLAT_CORNERS=SS FLAT_SDC_DIR=${FLAT_SDC_DIR:-constraints} scripts/flat_timing.sh "$lane" "$top" "$work/$name" > "$work/$name.log" 2>&1
   status=$?
   line=$(tail -n 1 "$work/$name.log")
   if [ "$status" -eq 0 ]; then
@@ -44,7 +44,7 @@ copy_level() {
 copy_level "$top_out" "$work/inputs/top_unlinked"
 rm "$work/inputs/top_unlinked/layout/final.v"
 sed -f tests/cases/flat_lane_unlinked.sed "$top_out/layout/final.v" > "$work/inputs/top_unlinked/layout/final.v"
-expect_failure lane_unlinked "unlinked: module scu_lane_unbuilt" "$lane_out" "$work/inputs/top_unlinked"
+expect_failure lane_unlinked "unlinked: scu_lane_unbuilt" "$lane_out" "$work/inputs/top_unlinked"
 
 # Lane SPEF cut off after its first tenth
 copy_level "$lane_out" "$work/inputs/lane_spef_cut"
@@ -57,6 +57,30 @@ expect_failure lane_spef_cut "without parasitics" "$work/inputs/lane_spef_cut" "
 copy_level "$top_out" "$work/inputs/top_spef_missing"
 rm "$work/inputs/top_spef_missing/parasitics/SS.spef"
 expect_failure top_spef_missing "missing" "$lane_out" "$work/inputs/top_spef_missing"
+
+# sdc_variant NAME: a copy of the top's constraints to be changed
+sdc_variant() {
+  rm -rf "$work/sdc/$1"
+  mkdir -p "$work/sdc/$1"
+  cp constraints/scu_top.*.sdc "$work/sdc/$1/"
+  echo "$work/sdc/$1"
+}
+
+# core_clk at 700 ps: setup misses
+dir=$(sdc_variant setup_missed)
+sed -i 's/^create_clock -name core_clk -period 1000 /create_clock -name core_clk -period 700 /' "$dir/scu_top.func.sdc"
+grep -q "period 700 " "$dir/scu_top.func.sdc" || { echo "FAIL  setup_missed: the clock line was not found"; failed=$((failed + 1)); }
+FLAT_SDC_DIR=$dir expect_failure setup_missed "setup func/SS" "$lane_out" "$top_out"
+
+# 200 ps of hold uncertainty on core_clk: hold misses
+dir=$(sdc_variant hold_missed)
+echo "set_clock_uncertainty -hold 200 [get_clocks core_clk]" >> "$dir/scu_top.func.sdc"
+FLAT_SDC_DIR=$dir expect_failure hold_missed "hold func/SS" "$lane_out" "$top_out"
+
+# lane 3's clock root disabled: its registers must count as unclocked
+dir=$(sdc_variant lane_clock_cut)
+echo "set_disable_timing [get_cells u_lane3/clkbuf_0_core_clk]" >> "$dir/scu_top.func.sdc"
+FLAT_SDC_DIR=$dir expect_failure lane_clock_cut "clock pins without a rising edge" "$lane_out" "$top_out"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
