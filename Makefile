@@ -133,10 +133,10 @@ $(eval $(call stage,scu_lane,fix,$(LANE)/route/route.odb,$(FIX_COMMON),TWO_CORNE
 $(eval $(call stage,scu_top,floorplan,$(TOP)/synth/scu_top.v,$(FLOORPLAN_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,power,$(TOP)/floorplan/floorplan.odb,$(POWER_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,place,$(TOP)/power/power.odb,$(PLACE_COMMON) flow/scu_top/spares.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
-$(eval $(call stage,scu_top,cts,$(TOP)/place/place.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1))
-$(eval $(call stage,scu_top,grt,$(TOP)/cts/cts.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_top,cts,$(TOP)/place/place.odb,$(ROUTE_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1))
+$(eval $(call stage,scu_top,grt,$(TOP)/cts/cts.odb,$(ROUTE_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
 $(eval $(call stage,scu_top,route,$(TOP)/grt/grt.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
-$(eval $(call stage,scu_top,fix,$(TOP)/route/route.odb,$(FIX_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
+$(eval $(call stage,scu_top,fix,$(TOP)/route/route.odb,$(FIX_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
 
 floorplan-lane: $(LANE)/floorplan/floorplan.odb
 power-lane: $(LANE)/power/power.odb
@@ -452,7 +452,8 @@ flat-standin:
 # result line each, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STEPS := signoff-lane signoff-top scan-sim-lane scan-sim-top xprop-top test-scan-checks \
-                 flat-timing test-flat-timing check-targets test-targets
+                 flat-timing test-flat-timing check-targets test-targets \
+                 bench-targets test-bench-targets
 
 .PHONY: signoff signoff-lane signoff-top
 

@@ -2,6 +2,7 @@
 # cts.tcl: top clock trees and timing repair
 # ---------------------------------------------------------------------------
 source flow/common/setup.tcl
+source flow/scu_top/margins.tcl
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -32,7 +33,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::scu_setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,7 @@
 # grt.tcl: top global routing and repair on routed estimates
 # ---------------------------------------------------------------------------
 source flow/common/setup.tcl
+source flow/scu_top/margins.tcl
 
 # ---------------------------------------------------------------------------
 # Global routing
@@ -30,7 +31,7 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $::scu_setup_margin
 repair_timing -hold -hold_margin 10
 
 global_route -start_incremental
