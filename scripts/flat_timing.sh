@@ -55,6 +55,16 @@ sdc_dir=${FLAT_SDC_DIR:-constraints}
 for mode in $modes; do
   [ -s "$sdc_dir/scu_top.$mode.sdc" ] || missing="$missing $sdc_dir/scu_top.$mode.sdc"
 done
+# With a built tree, the port budgets count from the reference pins that the
+# top's sign-off run chose, which its effective constraints name.
+if [ "$clocks" = propagated ]; then
+  for mode in $modes; do
+    for corner in $corners; do
+      file=$top_out/timing/$mode/$corner/effective.sdc
+      [ -s "$file" ] || missing="$missing $file"
+    done
+  done
+fi
 if [ -n "$missing" ]; then
   echo "FAIL  flat timing: missing$missing"
   exit 1
@@ -63,6 +73,14 @@ fi
 # ---------------------------------------------------------------------------
 # Sessions, one for each mode and corner
 # ---------------------------------------------------------------------------
+# references FILE: clock and reference pin pairs of an effective SDC
+references() {
+  [ -f "$1" ] || return 0
+  grep -o -- '-clock \[get_clocks {[A-Za-z0-9_]*}\] [^[]*-reference_pin \[get_pins {[^}]*}\]' "$1" \
+    | sed 's/^-clock \[get_clocks {\([A-Za-z0-9_]*\)}\].*-reference_pin \[get_pins {\([^}]*\)}\]$/\1 \2/' \
+    | sort -u | tr '\n' ' '
+}
+
 # session MODE CORNER: times one mode at one corner in its own folder
 session() {
   local dir=$out/$1/$2
@@ -74,7 +92,7 @@ session() {
     measure="/usr/bin/time -f %M -o $dir/memory_kb env"
   fi
   start=$(date +%s)
-  $measure FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_CLOCKS=$clocks FLAT_LIBS="$(corner_libs "$2")" \
+  $measure FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_REFERENCES="$(references "$top_out/timing/$1/$2/effective.sdc")" FLAT_CLOCKS=$clocks FLAT_LIBS="$(corner_libs "$2")" \
     FLAT_SDC=$sdc_dir/scu_top.$1.sdc FLAT_RESULT=$dir/result.txt \
     TOP_NETLIST=$top_out/layout/final.v LANE_NETLIST=$lane_out/layout/final.v \
     TOP_SPEF=$top_out/parasitics/$2.spef LANE_SPEF=$out/spef/lane_$2_ports.spef \

@@ -158,49 +158,44 @@ if {$clocks eq "propagated"} {
 }
 
 # The SDC's port budgets count from the register nearest the mean clock
-# arrival of the top's own registers, as in the top's sign-off, where each
-# lane is a timing view. Flat, the lanes' registers would join that mean.
-# So once the SDC has loaded the clock-arrival helper, its list of
-# registers is cut to those outside the lanes.
-set ::flat_lane_names [lmap lane $lanes {get_full_name $lane}]
-
-proc flat_drop_lane_pins {found} {
-  set kept {}
-  dict for {key pins} $found {
-    dict set kept $key {}
-    dict for {pin value} $pins {
-      set first [lindex [split [get_full_name $pin] /] 0]
-      if {$first ni $::flat_lane_names} {
-        dict set kept $key $pin $value
-      }
-    }
+# arrival (at_mean_arrival). Flat, the lanes' registers and the slightly
+# different arrivals would pick another register, whose clock path shares
+# another stretch with each launch, and the port paths would be judged
+# against another budget than at the top's sign-off. So each clock takes
+# the reference pin that the top's sign-off run chose in this mode and
+# corner, read from its effective constraints (FLAT_REFERENCES: clock and
+# pin name pairs).
+# With ideal clocks the budgets count from the edge, and no pin is needed.
+if {$clocks eq "propagated"} {
+  set ::flat_references $env(FLAT_REFERENCES)
+  if {[llength $::flat_references] == 0 || [llength $::flat_references] % 2 != 0} {
+    fail "no reference pins from the top's sign-off run: '$::flat_references'"
   }
-  return $kept
+  dict for {clock pin} $::flat_references {
+    set escaped [string map {[ \\[ ] \\]} $pin]
+    if {[llength [get_pins -quiet $escaped]] != 1} {
+      fail "reference pin $pin of $clock is not one pin of the flat design"
+    }
+    record reference_pin $clock $pin
+  }
 }
 
-proc flat_wrap_arrival_helper {} {
-  set wrapped 0
-  foreach helper {sinks latencies} {
-    if {[info commands ::clock_arrival::$helper] eq ""} {
-      continue
+proc flat_use_signoff_references {} {
+  proc ::at_mean_arrival {clock} {
+    if {![dict exists $::flat_references $clock]} {
+      fail "the top's sign-off run gave no reference pin for $clock"
     }
-    catch {rename ::clock_arrival::${helper}_all {}}
-    rename ::clock_arrival::$helper ::clock_arrival::${helper}_all
-    proc ::clock_arrival::$helper {args} \
-      "flat_drop_lane_pins \[::clock_arrival::${helper}_all {*}\$args\]"
-    incr wrapped
+    set pin [string map {[ \\[ ] \\]} [dict get $::flat_references $clock]]
+    return [list -clock $clock -reference_pin [get_pins $pin]]
   }
-  if {$wrapped == 0} {
-    fail "the SDC's clock-arrival helper has none of the procedures that flat timing restricts"
-  }
-  set ::flat_helper_wrapped 1
+  set ::flat_helper_replaced 1
 }
 
 rename ::source ::flat_source
 proc ::source {args} {
   set code [catch {uplevel 1 [list ::flat_source {*}$args]} result options]
-  if {$code == 0 && [file tail [lindex $args end]] eq "sdc.tcl"} {
-    flat_wrap_arrival_helper
+  if {$code == 0 && $::clocks eq "propagated" && [file tail [lindex $args end]] eq "sdc.tcl"} {
+    flat_use_signoff_references
   }
   return -options $options $result
 }
@@ -211,8 +206,8 @@ if {[catch {read_sdc $env(FLAT_SDC)} message]} {
 rename ::source {}
 rename ::flat_source ::source
 if {$clocks eq "propagated"} {
-  if {![info exists ::flat_helper_wrapped]} {
-    fail "the SDC did not load the clock-arrival helper, so the port reference is unknown"
+  if {![info exists ::flat_helper_replaced]} {
+    fail "the SDC did not load the clock-arrival helper, so the port reference was not set"
   }
   set_propagated_clock [all_clocks]
 }
