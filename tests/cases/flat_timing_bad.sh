@@ -38,6 +38,8 @@ copy_level() {
   for spef in "$1"/parasitics/*.spef; do
     ln -s "$spef" "$2/parasitics/$(basename "$spef")"
   done
+  [ -d "$1/timing" ] && ln -s "$1/timing" "$2/timing"
+  return 0
 }
 
 # Lane 5's master missing from the top netlist
@@ -57,6 +59,12 @@ expect_failure lane_spef_cut "without parasitics" "$work/inputs/lane_spef_cut" "
 copy_level "$top_out" "$work/inputs/top_spef_missing"
 rm "$work/inputs/top_spef_missing/parasitics/SS.spef"
 expect_failure top_spef_missing "missing" "$lane_out" "$work/inputs/top_spef_missing"
+
+# Top sign-off run without its effective constraints, which name the port
+# reference pins
+copy_level "$top_out" "$work/inputs/top_no_reference"
+rm "$work/inputs/top_no_reference/timing"
+expect_failure top_no_reference "effective.sdc" "$lane_out" "$work/inputs/top_no_reference"
 
 # sdc_variant NAME: a copy of the top's constraints to be changed
 sdc_variant() {
