@@ -337,6 +337,33 @@ scan-sim-top:
 	@SIM_GATE="$(SIM_GATE)" tests/scan/run.sh scu_top $(SCAN_TOP_NETLIST) $(TOP)/place/chains.txt \
 	  $(SCAN_LANE_NETLIST) $(LANE)/place/chains.txt
 
+# Proofs on the RTL behind coverage exclusions and mutant reasons, and the
+# evaluator's proof seen failing on a widened level clamp
+PROOF_DIR := build/proofs
+
+proofs:
+	@echo "== proofs on the RTL"
+	@mkdir -p $(PROOF_DIR)
+	@yosys -q -s tb/scu_m31_mul_carry.ys > $(PROOF_DIR)/carry.log 2>&1 \
+	  || { tail -5 $(PROOF_DIR)/carry.log; echo "FAIL  multiplier carry proof"; exit 1; }
+	@yosys -c tb/scu_eval_level.tcl > $(PROOF_DIR)/eval_level.log 2>&1 && grep -q "^PROOF PASS" $(PROOF_DIR)/eval_level.log \
+	  || { tail -5 $(PROOF_DIR)/eval_level.log; echo "FAIL  evaluator level proof"; exit 1; }
+	@echo "PASS  proofs: multiplier carry, evaluator level"
+
+test-proofs:
+	@echo "== evaluator level proof on a widened clamp"
+	@rm -rf $(PROOF_DIR)/clamp
+	@mkdir -p $(PROOF_DIR)/clamp
+	@cp -r rtl $(PROOF_DIR)/clamp/rtl
+	@cd $(PROOF_DIR)/clamp && patch -s -p1 < $(CURDIR)/tests/cases/eval_level_clamp.patch
+	@if RTL=$(PROOF_DIR)/clamp/rtl yosys -c tb/scu_eval_level.tcl > $(PROOF_DIR)/clamp.log 2>&1; then \
+	  echo "FAIL  the evaluator level proof passed on a widened clamp"; exit 1; fi
+	@grep -q "model found: FAIL" $(PROOF_DIR)/clamp.log \
+	  || { tail -5 $(PROOF_DIR)/clamp.log; echo "FAIL  the proof failed without a counterexample"; exit 1; }
+	@echo "PASS  test-proofs: the evaluator level proof fails on a widened clamp"
+
+.PHONY: proofs test-proofs
+
 # Reducer bound and merge rate: checks bound into the top over every bench
 # run, and each seen failing on the fault that it targets
 bench-targets:

@@ -53,6 +53,9 @@ step top-function signoff_step "$out/top-function" signoff/scu_top.toml \
 step bench-targets make bench-targets
 step bench-targets-faults make test-bench-targets
 
+# Proofs on the RTL, and the evaluator's proof on a bad input
+step proofs make proofs test-proofs
+
 # Reset from X on the RTL
 step xprop make xprop-rtl
 
