@@ -22,14 +22,15 @@ set_voltage_domain -power VDD -ground VSS
 # straps still broke it in 256 places at the first detailed route.
 # Each lane draws about 107 mA through the M7 straps and V6 arrays over it.
 # With M7 at 0.544 um every 10.8 um and M8/M9 every 21.6 um, the drop at the
-# lanes was 3.1%, over the top's 2.0%; the straps are now twice as dense and
-# M7 wider.
+# lanes was 3.1%, over the top's 2.0%; the straps now hold 16% of M7 and
+# M8/M9 are twice as dense. The deck allows M7 no wider than 0.64 um
+# (M7.W.2), so M7 takes 0.576 um straps every 3.6 um rather than wider ones.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.864 -spacing 0.320 -pitch 5.4  -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.576 -spacing 0.320 -pitch 3.6  -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.8 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.8 -offset 4.000
 add_pdn_connect -grid core -layers {M1 M2}
