@@ -402,6 +402,9 @@ test-scan-checks:
 # output.
 LANE_OUT     ?= build/signoff/scu_lane
 TOP_OUT      ?= build/signoff/scu_top
+
+# The parasitics may come from another run on the same layout
+TOP_SPEF_OUT ?= $(TOP_OUT)
 TARGETS_DIR  := build/targets
 TARGET_LEFS  := $(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)
 TARGET_MODES := func shift capture
@@ -424,7 +427,7 @@ check-targets:
 	  --def $(TOP)/final/scu_top.def --lef $(TARGET_LEFS) $(LANE)/views/scu_lane.lef \
 	  --slow-libs $(LIB_FILES) $(MACRO_LIB_FILES) $(LANE)/views/scu_lane_ss.lib \
 	  --fast-libs $(LIB_FILES_FF) $(MACRO_LIB_FILES) $(LANE)/views/scu_lane_ff.lib \
-	  --spef slow=$(call spef_of,$(TOP_OUT),SS,slow) fast=$(call spef_of,$(TOP_OUT),FF,fast) \
+	  --spef slow=$(call spef_of,$(TOP_SPEF_OUT),SS,slow) fast=$(call spef_of,$(TOP_SPEF_OUT),FF,fast) \
 	  --sdc $(foreach mode,$(TARGET_MODES),$(mode)=constraints/scu_top.$(mode).sdc) \
 	  --signoff $(TOP_OUT) --lane-signoff $(LANE_OUT) --lane-clocks $(TARGETS_DIR)/scu_lane/clocks.json \
 	  || status=1; \
