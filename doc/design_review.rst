@@ -120,8 +120,10 @@ yet.
        chains. The reset is part of every gate's enable. ``scan_en`` is left
        free in the flow and set by case analysis at sign-off. Each chain holds
        one clock domain (sections 7.2 and 8).
-     - scan shift simulation (planned), shift and capture timing in the
-       sign-off runs (planned), test=reset_min (gated registers reset from a
+     - scan shift simulation through every chain of both routed netlists
+       (run record "First full pass to GDS", section 5), shift and capture
+       timing in the whole sign-off runs of both levels (run record "Top
+       sign-off pass", section 3.1), test=reset_min (gated registers reset from a
        random start state)
    * - DR-L5
      - A register slice in the south middle channel breaks the plain
@@ -145,8 +147,10 @@ yet.
        channels, four pairs fill an 84 um band away from the spine, and the
        high weight table and row banks stand at the ends of the spine side
        (section 9.2).
-     - runs/ lane placement record (planned), lane global route (planned)
-       with its congestion map
+     - lane placement (run record "Lane and top trial placement"); lane global
+       route ended with 1 track over its adjusted capacity on 1 gcell edge,
+       with free tracks, and detailed routing with no violation (run record
+       "Top sign-off pass", section 2.5)
    * - DR-B2
      - A lane's 1,326 SRAM inputs, at a 50 ps hold requirement and about five
        buffers each, add about 6,600 cells a lane outside the cell budget.
@@ -154,7 +158,9 @@ yet.
      - The SRAM clock pins hang on the register tree, the input registers
        stand at the pin edge, and the synthesized count is reported apart
        from tree and hold buffers (sections 9.5 and 11.4).
-     - lane global route (planned), reporting hold buffers on SRAM inputs
+     - lane layout (run record "Top sign-off pass", section 2.5): of 6,955
+       hold buffers, chains into SRAM inputs hold 9 and chains into scan
+       inputs 6,012, so the scan paths, not the SRAM hold, carry the cost
    * - DR-B3
      - The stated occupancy of 85% was 11,384 / 14,000, which is 81%. The
        schedule alone takes 3 × 3,880 = 11,640, which leaves 46 cycles a round
@@ -170,7 +176,10 @@ yet.
      - serious
      - They travel as beats on the 248-bit lane bus and down the reducer
        chain (section 6.4, interface specification section 6.3).
-     - top global route (planned), without overflow
+     - top global route with a 90 um spine: 386 tracks over adjusted
+       capacity on 298 gcell edges, all with free tracks, and detailed
+       routing with no violation on the final layout (run record "First
+       full pass to GDS", section 3.1, and the run table)
    * - DR-B5
      - The far lanes' sums take exactly seven register steps, so each reducer
        node's two modular additions and about 200 um of wire must fit in
@@ -178,18 +187,23 @@ yet.
      - noted, not a fault
      - None needed. The budget closes without margin and remains a risk
        (section 11.3).
-     - top global route (planned), reducer chain timing at SS
+     - top sign-off run 6: the worst func setup path at SS is a reducer
+       node to the next node, +13.4 ps (run record "Top sign-off pass",
+       section 3.1)
    * - DR-B6
      - The example lane outline gave 54% utilization, not 52%.
      - minor
      - The example is 182 × 183 um a lane and 844 × 422 um for the block
        (sections 9.1 and 9.3).
-     - runs/ lane placement record (planned), outline and utilization
+     - lane outline sized for 52.0% starting utilization (README, section
+       1.1), measured by ``make check-targets``
    * - DR-B7
      - ECO spare flops can push a chain past 1,000 flops.
      - minor
      - Chain lengths count the spares (section 8).
-     - scan shift simulation (planned), with the chain lengths
+     - scan shift simulation with the chain lengths: at most 698 flops in a
+       lane chain and 638 in a top chain, the 216 spare flops of the ECO
+       region counted (run record "First full pass to GDS", section 5)
    * - R2-1
      - Stream resynchronisation after core reset. A core reset in mid-ingest
        leaves every upstream part way through the old segment. After the next

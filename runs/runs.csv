@@ -10,3 +10,7 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area u
 2026-12-26-first-full-pass,2026-12-26,scu_top,route,-36.7,-1557.7,-7.6,224 edges (free tracks),649,n/a,"90 um spine; V6 cut spacing on the supply and shorts at lane pins; did not converge"
 2026-12-26-first-full-pass,2026-12-26,scu_lane,fix,50.3,0.0,13.1,1 edge (free tracks),0,22666,"final: SRAM leaf buffers, port buffers, 6,955 hold buffers; SIGNOFF PASS"
 2026-12-26-first-full-pass,2026-12-26,scu_top,fix,9.2,0.0,11.6,386 edges (free tracks),0,336529,"final: 90 um spine, ring pins over the west end column, denser M7-M9 straps; area with the lanes"
+2026-12-26-top-signoff,2026-12-26,scu_top,fix,6.4,0.0,11.9,n/a,0,n/a,"L1: test_mode free in the flow; reset pins' test-mode hold repaired; 14,772 hold buffers; sign-off electrical failed on 3 scan_in buffers (0.40 ns)"
+2026-12-26-top-signoff,2026-12-26,scu_top,fix,12.5,0.0,12.1,296 edges (free tracks),0,336536,"L2: scan port nets at twice the M7 width and spacing; electrical and slack pass; flat setup -2.8 ps on scan_out[54]"
+2026-12-26-top-signoff,2026-12-26,scu_top,fix,15.3,0.0,10.5,352 edges (free tracks),0,336519,"L3: 15 ps of setup in hand; whole run 6 failed drc (M7.W.2, 0.864 um straps) and levels"
+2026-12-26-top-signoff,2026-12-26,scu_top,fix,15.6,0.0,10.9,298 edges (free tracks),0,336534,"L4: M7 straps 0.576 um every 3.6 um; partial runs pass slack, electrical, grid, power, ir, lvs, levels; DRC not judged"
