@@ -72,12 +72,14 @@ Sign-off run 4 (on L1) failed ``electrical`` on three scan_in buffers:
 
 The scan ports stand on the south edge, as the plan puts them, and each
 wire runs about 195 um on M7 over a south lane, where no top cell can stand,
-to its buffer in the spine. The three failing wires ran on M7 tracks next
-to other scan wires; the others read about 0.30 ns (the flow's own
-extraction read 0.27 ns for the worst, which is why its repair saw
-nothing). A non-default rule of twice the M7 width and spacing on every
-scan port net (L2) took the worst buffer input to 0.199 ns on sign-off's
-extraction, and a run of ``electrical`` and ``slack`` alone passed both.
+to its buffer in the spine. Most of these wires read about 0.30 ns and
+three read 0.40 ns; they run on neighbouring M7 tracks, and the cause of
+the spread was not isolated further. The flow's own extraction read at most
+0.27 ns, so its repair saw nothing. A non-default rule of twice the M7
+width and spacing on every scan port net (L2), which lowers both the
+wire's resistance and its coupling, took the worst buffer input to
+0.199 ns on sign-off's extraction, and a run of ``electrical`` and
+``slack`` alone passed both.
 
 2.3 Setup kept in hand at the top
 ---------------------------------
@@ -94,8 +96,8 @@ SS, with the same area and 364 more hold buffers.
 --------------------
 
 Run 6 (on L3) failed DRC on rule M7.W.2, the largest width of an M7 shape
-(0.64 um), with 354 markers in the 922 windows that the deck drew, each on
-a supply strap:
+(0.64 um), with 354 markers in the 922 windows that the deck drew, on the
+supply straps:
 
 .. code-block:: text
 
@@ -165,18 +167,19 @@ now passes. The mutant draw caught 28 of 30 over all modules and 17 of 20
 in control logic, besides mutants that the check proved equivalent. The
 middle-table clock mutant that survived the first pass is caught now, by the
 back-to-back middle-table reads added to test=weights. Section 5 gives the
-survivors. The levels check failed because
-the lane's GDS had been written again when the lane's repair hook changed
-(section 2.3), with the same DEF, and no lane run had judged the new file.
-Without that run the ir and power checks also counted the lanes only by
-their views, so run 6's drop of 0.46% on VDD leaves out the lanes' own
-current. The figures that run 6 recorded were not copied into
+survivors.
+
+The levels check failed because the lane's GDS had been written again when
+the lane's repair hook changed (section 2.3), with the same DEF, and no
+lane run had judged the new file. Without that run the ir and power checks
+also counted the lanes only by their views, so run 6's drop of 0.46% on VDD
+leaves out the lanes' own current. The figures that run 6 recorded were not copied into
 ``runs/signoff.csv``; those quoted here come from its report.
 
-On L4, the session ran the checks that the grid change can move, in runs
-of their own after the lane's run of section 3.2 (``signoff run
-signoff/scu_top.toml --only ...``). They are not a whole run and give no
-verdict:
+On L4, the checks that the grid change can move were run on their own
+(``signoff run signoff/scu_top.toml --only ...``), the first run beside the
+lane's run of section 3.2 and the second after it. They are not a whole run
+and give no verdict:
 
 .. code-block:: text
 
@@ -184,7 +187,7 @@ verdict:
     PASS  grid         7 of 7      PASS  parasitics   3 of 3
     PASS  electrical  19 of 19     PASS  slack       54 of 54
     PASS  lvs          7 of 7      PASS  ir           2 of 2
-    (stopped during clocks, routing and drc, to leave the machine to CI)
+    (stopped before clocks, routing and drc had ended)
 
     --only ir,power,levels
     PASS  power        4 of 4      note: each scu_lane counts with the
@@ -195,10 +198,10 @@ Setup and hold passed in every mode and corner on L4, the worst being
 +16.7 ps of setup at SS in func and +8.8 ps of hold at FF in capture (from
 the runs' path reports). The first run's ir check ran while the lane's run
 was under way and counted the lanes by their views alone, so the drop is
-taken from the second run, which found the lane's run. DRC of L4 did not
-end: at 8 cores beside other work it would have taken over two hours, and
-the session had to land first. L4 therefore has no DRC verdict, and the
-top has no whole run on it yet.
+taken from the second run, which found the lane's run. DRC of L4 had not
+ended in either run; a run of DRC alone was started last and had not ended
+when this record was written. L4 therefore has no DRC verdict, and the top
+has no whole run on it yet.
 
 3.2 Lane
 --------
@@ -248,8 +251,8 @@ uncertainty, and a lane's clock root disabled (its registers unclocked).
 
 The project's own checks were run on L4 and the runs above. ``make
 check-targets`` (with the drop of the second L4 run and the parasitics of
-the first) gives the figures below at SS and FF, without derates; every
-target passes.
+the first) gives the figures below, the clock figures at SS and FF without
+derates; every target passes.
 
 ==========================================  ============  ============
 Own check, final layouts                    SS            FF
@@ -259,10 +262,10 @@ Top core_clk skew (at most 50 ps)           38.6 ps       27.2 ps
 Top core_clk insertion, mean                596.5 ps      377.4 ps
 Lane registers against the top's (30 ps)    -24.0 ps      -9.6 ps
 Top ring_clk skew                           3.9 ps        5.9 ps
-Static drop, lane VDD / VSS (1.0%)          0.558% / 0.543%
-Static drop, top VDD / VSS (2.0%)           1.070% / 1.041%
-Drops added, VDD / VSS (3%)                 1.627% / 1.584%
-SLVT share, lane / top (at most 32%)        0% / 0%
+Static drop, lane (at most 1.0%)            VDD 0.558%    VSS 0.543%
+Static drop, top (at most 2.0%)             VDD 1.070%    VSS 1.041%
+Drops added (at most 3%)                    VDD 1.627%    VSS 1.584%
+SLVT share (at most 32%)                    lane 0%       top 0%
 ==========================================  ============  ============
 
 ``make scan-sim-top``, ``xprop-top`` and ``test-scan-checks`` pass on the
