@@ -223,8 +223,9 @@ but its GDS had been written again. ``signoff run signoff/scu_lane.toml -j 8
 minutes, with the new bench tests and the lane's three coverage exclusions,
 and the same figures as before in ``runs/signoff.csv`` (setup +60.9 ps, hold
 +12.8 ps, 75.44 mW). Its report lines are in
-``runs/reports/2026-12-26-scu_lane-signoff-run2.txt``, and run 6's in
-``runs/reports/2026-12-26-scu_top-signoff-run6.txt``.
+``runs/reports/2026-12-26-scu_lane-signoff-run2.txt``, run 6's in
+``runs/reports/2026-12-26-scu_top-signoff-run6.txt``, and those of the
+three runs on L4 in ``runs/reports/2026-12-26-scu_top-l4-checks.txt``.
 
 4. Flat timing
 ==============
