@@ -364,9 +364,12 @@ module scu_reduce
   logic closed_q;
   logic done_q;
 
+  // A round is outstanding from the edge after its beat is accepted, so a
+  // challenge accepted at that same edge is discarded (interface
+  // description, section 3.2).
   assign opens         = handshake & out_round_q;
-  assign round_open    = open_q | opens;
-  assign round_is_lane = open_q ? open_lane_q : out_lane_q;
+  assign round_open    = open_q;
+  assign round_is_lane = open_lane_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -375,7 +378,7 @@ module scu_reduce
       closed_q    <= 1'b0;
       done_q      <= 1'b0;
     end else begin
-      open_q   <= round_open & ~challenge_taken;
+      open_q   <= opens | (open_q & ~challenge_taken);
       closed_q <= challenge_taken;
       done_q   <= handshake & out_last_q;
       if (opens) begin

@@ -194,6 +194,9 @@ module scu_tb;
   bit         stale_request     = 1'b0;
   qm31_t      stale_value       = '0;
   int         stale_accepted    = 0;
+  bit         edge_request      = 1'b0;
+  int         edge_offered      = 0;
+  int         edge_coincided    = 0;
   int         eval_ready_percent = 100;
   int         eval_beats        = 0;
   int         segments_done     = 0;
@@ -272,7 +275,18 @@ module scu_tb;
       challenge_shown = 1'b1;
     end
 
-    tr_eval_tready <= ($urandom_range(99) < eval_ready_percent);
+    // A stale challenge offered at the edge that takes a waiting beat
+    if (tr_chal_tvalid && tr_chal_tready && tr_eval_tvalid && tr_eval_tready && edge_offered > edge_coincided)
+      edge_coincided++;
+    if (edge_request && tr_eval_tvalid && !tr_eval_tready && !tr_chal_tvalid) begin
+      tr_eval_tready <= 1'b1;
+      tr_chal_tvalid <= 1'b1;
+      tr_chal_tdata  <= stale_value;
+      edge_request = 1'b0;
+      edge_offered++;
+    end else begin
+      tr_eval_tready <= ($urandom_range(99) < eval_ready_percent);
+    end
   end
 
   // Session aborted after a core reset. A challenge still on the port stays there, now stale.
@@ -1551,6 +1565,33 @@ module scu_tb;
     stale_request = 1'b1;
     repeat (5) @(posedge core_clk);
     check(stale_accepted == stale_before + 1, "challenge with no round outstanding taken");
+
+    // Stale challenge at the edge that takes a round's beat: the round is
+    // outstanding only after that edge, so the challenge is discarded
+    // (interface description, section 3.2)
+    for (int k = 0; k < 2; k++) begin
+      int begin_beats;
+      seg = random_segment(6, 20, 0, "challenge at a beat's edge");
+      queue_segment(seg);
+      begin_beats = eval_beats;
+      eval_ready_percent = (k == 0) ? 0 : 100;
+      start_segment(seg);
+      if (k == 1) begin
+        // at round 3's beat
+        wait_rounds(begin_beats + 2);
+        eval_ready_percent = 0;
+      end
+      while (!(tr_eval_tvalid && !tr_eval_tready && !round_open))
+        @(posedge core_clk);
+      stale_before = stale_accepted;
+      stale_value = random_ext();
+      edge_request = 1'b1;
+      repeat (3) @(posedge core_clk);
+      check(edge_offered == edge_coincided, "stale challenge not taken at the beat's edge");
+      check(stale_accepted == stale_before + 1, "challenge at a beat's edge not counted stale");
+      eval_ready_percent = 100;
+      finish_segment(seg);
+    end
 
     // Status read in the ring cycle after a start
     for (int k = 0; k < 2; k++) begin

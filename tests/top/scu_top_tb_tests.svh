@@ -348,6 +348,35 @@
     eval_hold = 1'b0;
     wait_idle();
     check_beats("stray challenge while sums wait");
+    // At the very edge that takes a round's beat: the round is not yet
+    // outstanding there, so the challenge is discarded (interface
+    // description, section 3.2), and the true r_j that follows is taken.
+    new_segment(6, 53, 30, 30, 30);
+    load_streams();
+    eval_beats.delete();
+    eval_lasts.delete();
+    rounds_expected = seg_size;
+    eval_hold = 1'b1;
+    start_segment(seg_size, seg_number);
+    wait (tr_eval_tvalid);
+    repeat (5) @(posedge core_clk);
+    @(negedge core_clk);
+    eval_hold = 1'b0;
+    stray_challenges.push_back(e_random());
+    begin
+      longint unsigned eval_edge, chal_edge;
+      eval_edge = 0;
+      chal_edge = 0;
+      while (eval_edge == 0 || chal_edge == 0) begin
+        @(posedge core_clk);
+        if (tr_eval_tvalid && tr_eval_tready && eval_edge == 0) eval_edge = cycle;
+        if (tr_chal_tvalid && tr_chal_tready && chal_edge == 0) chal_edge = cycle;
+      end
+      if (eval_edge != chal_edge)
+        fail($sformatf("challenge at the beat's edge: beat taken at %0d, challenge at %0d", eval_edge, chal_edge));
+    end
+    wait_idle();
+    check_beats("challenge at the edge of a beat's acceptance");
     // And after the segment
     stray_challenges.push_back(e_random());
     repeat (20) @(posedge core_clk);
