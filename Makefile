@@ -364,6 +364,13 @@ test-proofs:
 
 .PHONY: proofs test-proofs
 
+# Top-level unit tests with the behavioural lane
+unit-top:
+	@echo "== scu_top unit tests"
+	@SIM_RTL="$(SIM_RTL)" BUILD=$(BUILD)/unit_top tests/top/run.sh
+
+.PHONY: unit-top
+
 # Reducer bound and merge rate: checks bound into the top over every bench
 # run, and each seen failing on the fault that it targets
 bench-targets:

@@ -49,6 +49,9 @@ step lane-function signoff_step "$out/lane-function" signoff/scu_lane.toml \
 step top-function signoff_step "$out/top-function" signoff/scu_top.toml \
   --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff/scu_top.function"
 
+# Top-level unit tests with the behavioural lane
+step unit-top make unit-top
+
 # Reducer bound and merge rate over the bench runs, and on faulty RTL
 step bench-targets make bench-targets
 step bench-targets-faults make test-bench-targets
