@@ -11,17 +11,14 @@ package scu_tb_field_pkg;
   // Base field
   // ---------------------------------------------------------------------------
   function automatic longint m_add(longint a, longint b);
-    /* verilator no_inline_task */
     return (a + b) % P;
   endfunction
 
   function automatic longint m_sub(longint a, longint b);
-    /* verilator no_inline_task */
     return (a + P - b) % P;
   endfunction
 
   function automatic longint m_mul(longint a, longint b);
-    /* verilator no_inline_task */
     longint unsigned product;
     product = longint'(a) * longint'(b);
     return longint'(product % P);
@@ -31,12 +28,10 @@ package scu_tb_field_pkg;
   // Extension field as a tower
   // ---------------------------------------------------------------------------
   function automatic longint limb(ext_t x, int k);
-    /* verilator no_inline_task */
     return longint'(x[31*k +: 31]);
   endfunction
 
   function automatic ext_t pack(longint l0, longint l1, longint l2, longint l3);
-    /* verilator no_inline_task */
     ext_t r;
     r[30:0]   = 31'(l0);
     r[61:31]  = 31'(l1);
@@ -46,18 +41,15 @@ package scu_tb_field_pkg;
   endfunction
 
   function automatic ext_t base(longint v);
-    /* verilator no_inline_task */
     return pack(v % P, 0, 0, 0);
   endfunction
 
   function automatic ext_t e_add(ext_t a, ext_t b);
-    /* verilator no_inline_task */
     return pack(m_add(limb(a, 0), limb(b, 0)), m_add(limb(a, 1), limb(b, 1)),
                 m_add(limb(a, 2), limb(b, 2)), m_add(limb(a, 3), limb(b, 3)));
   endfunction
 
   function automatic ext_t e_sub(ext_t a, ext_t b);
-    /* verilator no_inline_task */
     return pack(m_sub(limb(a, 0), limb(b, 0)), m_sub(limb(a, 1), limb(b, 1)),
                 m_sub(limb(a, 2), limb(b, 2)), m_sub(limb(a, 3), limb(b, 3)));
   endfunction
@@ -65,14 +57,12 @@ package scu_tb_field_pkg;
   // (a + b i)(c + d i) with i^2 = -1
   function automatic void c_mul(longint a, longint b, longint c, longint d,
                                 output longint re, output longint im);
-    /* verilator no_inline_task */
     re = m_sub(m_mul(a, c), m_mul(b, d));
     im = m_add(m_mul(a, d), m_mul(b, c));
   endfunction
 
   // (x + y u)(z + w u) with u^2 = 2 + i
   function automatic ext_t e_mul(ext_t p, ext_t q);
-    /* verilator no_inline_task */
     longint xz_re, xz_im, yw_re, yw_im, xw_re, xw_im, yz_re, yz_im;
     longint t_re, t_im;
     c_mul(limb(p, 0), limb(p, 1), limb(q, 0), limb(q, 1), xz_re, xz_im);
@@ -84,13 +74,11 @@ package scu_tb_field_pkg;
   endfunction
 
   function automatic ext_t e_random();
-    /* verilator no_inline_task */
     return pack(longint'($urandom) % P, longint'($urandom) % P,
                 longint'($urandom) % P, longint'($urandom) % P);
   endfunction
 
   function automatic ext_t eq(ext_t t, bit b);
-    /* verilator no_inline_task */
     return b ? t : e_sub(base(1), t);
   endfunction
 
@@ -99,17 +87,14 @@ package scu_tb_field_pkg;
   // ---------------------------------------------------------------------------
   // Table variable ranges: low 2..8, middle 9..15, high 16..17
   function automatic int table_low_variable(int table_index);
-    /* verilator no_inline_task */
     return (table_index == 0) ? 2 : (table_index == 1) ? 9 : 16;
   endfunction
 
   function automatic int table_high_variable(int table_index);
-    /* verilator no_inline_task */
     return (table_index == 0) ? 8 : (table_index == 1) ? 15 : 17;
   endfunction
 
   function automatic int heap_base(int table_index, int level);
-    /* verilator no_inline_task */
     if (table_index == 2) begin
       return (level == 0) ? 0 : (level == 1) ? 4 : 6;
     end
@@ -117,13 +102,11 @@ package scu_tb_field_pkg;
   endfunction
 
   function automatic int min_int(int a, int b);
-    /* verilator no_inline_task */
     return (a < b) ? a : b;
   endfunction
 
   // Lane factor eq(tau_{n-2..n}, lane); tau is indexed 1..n
   function automatic ext_t lane_factor(ext_t tau[], int n, int lane);
-    /* verilator no_inline_task */
     ext_t r;
     r = base(1);
     for (int k = 0; k < 3; k++) begin
@@ -133,7 +116,6 @@ package scu_tb_field_pkg;
   endfunction
 
   function automatic ext_t table_entry(ext_t tau[], int n, int table_index, int lane, int level, int q);
-    /* verilator no_inline_task */
     int   m;
     int   lo;
     int   hi;
@@ -149,12 +131,10 @@ package scu_tb_field_pkg;
   endfunction
 
   function automatic int table_levels(int table_index);
-    /* verilator no_inline_task */
     return (table_index == 2) ? 3 : 8;
   endfunction
 
   function automatic int level_bits(int n, int table_index, int level);
-    /* verilator no_inline_task */
     int bits;
     bits = min_int(table_high_variable(table_index), n - 3) - table_low_variable(table_index) - level + 1;
     return (bits < 0) ? 0 : bits;
