@@ -14,3 +14,20 @@ scu_lane,setup_slack_ns,0.060892
 scu_lane,synth_cells,47134
 scu_lane,timed_endpoints,71676
 scu_lane,wire_length_um,495639
+scu_top,bench_lane_cycles,6426
+scu_top,bench_lane_multipliers,2
+scu_top,bench_spread_lane_cycles,50072
+scu_top,cell_area_um2,12227.7
+scu_top,core_area_um2,455177
+scu_top,die_area_um2,459154
+scu_top,excepted_endpoints,294
+scu_top,exceptions,40
+scu_top,hold_slack_ns,0.009595
+scu_top,lane_multiplier_cycles,12852
+scu_top,max_delays_ns,1
+scu_top,period_ns,1
+scu_top,power_mw,612.448
+scu_top,setup_slack_ns,0.008589
+scu_top,synth_cells,55648
+scu_top,timed_endpoints,96387
+scu_top,wire_length_um,1.21326e+06
