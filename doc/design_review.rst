@@ -227,10 +227,11 @@ yet.
        reaches the port after a core reset either blocks the port or is taken
        as r_1 of the next segment.
      - serious
-     - Challenges accepted while no round is outstanding are discarded, and
-       the transcript session must be aborted before the first start after a
-       core reset (interface specification section 3.2).
-     - test=review, test=reset_alone
+     - Challenges accepted while no round is outstanding are discarded,
+       including one accepted at the very edge that takes a round's beat,
+       and the transcript session must be aborted before the first start
+       after a core reset (interface specification section 3.2).
+     - test=review, test=reset_alone; the top unit test ``challenge``
    * - R2-4
      - Status read just after start. A STATUS read right after a start is
        answered before the core's status crosses back, and shows done from
