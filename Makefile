@@ -371,14 +371,14 @@ unit-top:
 
 .PHONY: unit-top
 
-# Reducer bound and merge rate: checks bound into the top over every bench
+# Reducer bound, merge rate and challenge routing: checks bound into the top over every bench
 # run, and each seen failing on the fault that it targets
 bench-targets:
-	@echo "== reducer bound and merge rate, every bench run"
+	@echo "== reducer bound, merge rate and challenge routing, every bench run"
 	@SIM_RTL="$(SIM_RTL)" BUILD=$(BUILD)/bench_targets tb/targets.sh
 
 test-bench-targets:
-	@echo "== reducer bound and merge rate on faulty RTL"
+	@echo "== bound bench checks on faulty RTL"
 	@SIM_RTL="$(SIM_RTL)" BUILD=$(BUILD)/bench_targets_faults tests/cases/throughput_faults.sh
 
 .PHONY: bench-targets test-bench-targets

@@ -52,7 +52,7 @@ step top-function signoff_step "$out/top-function" signoff/scu_top.toml \
 # Top-level unit tests with the behavioural lane
 step unit-top make unit-top
 
-# Reducer bound and merge rate over the bench runs, and on faulty RTL
+# Reducer bound, merge rate and challenge routing over the bench runs, and on faulty RTL
 step bench-targets make bench-targets
 step bench-targets-faults make test-bench-targets
 

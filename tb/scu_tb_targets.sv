@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// scu_tb_targets.sv: reducer bound and merge rate checks
+// scu_tb_targets.sv: reducer bound, merge rate and challenge routing checks
 // ---------------------------------------------------------------------------
 `timescale 1ns / 1ps
 
@@ -15,7 +15,11 @@ module scu_tb_targets (
   input logic       ingest_rst_n,
   input logic [2:0] stream_row,
   input logic       merge_blocked,
-  input logic       merge_row
+  input logic       merge_row,
+
+  // Challenge routing
+  input logic       finish_chal_valid,
+  input logic       finish_waiting
 );
 
   localparam int REDUCER_BOUND = 7;
@@ -103,7 +107,25 @@ module scu_tb_targets (
     end
   end
 
+  // ===========================================================================
+  // Challenge routing
+  // ===========================================================================
+  // The broadcast offers the finisher a challenge only while the finisher
+  // waits for one, after its own round's beat; the challenges of lane rounds
+  // go to the lanes alone. The finisher would ignore a stray one, so this is
+  // seen only here.
+  int finish_challenges = 0;
+
+  always @(negedge core_clk) begin
+    if (reduce_rst_n && finish_chal_valid) begin
+      finish_challenges++;
+      a_finish_challenge: assert (finish_waiting)
+        else $error("challenge offered to the finisher while it waits for none");
+    end
+  end
+
   final begin
+    $display("challenge routing: %0d challenges offered to the finisher", finish_challenges);
     $display("reducer bound: worst %0d cycles over %0d lane rounds, %0d behind a held beat",
              worst, rounds, exempt);
     $display("merge rate: %0d cycles with a row at every stream head, longest stretch %0d",
@@ -128,5 +150,7 @@ bind scu_top scu_tb_targets u_targets (
                    u_ingest.in_rows[0] && u_ingest.head_valid[0]
                      && u_ingest.head_data[0][63:60] == scu_pkg::BEAT_ROW}),
   .merge_blocked (u_ingest.error_q || u_ingest.lock_valid_q || u_ingest.segment_start),
-  .merge_row     (u_ingest.merge_valid_q && u_ingest.merge_op_q == scu_pkg::DN_ROW)
+  .merge_row     (u_ingest.merge_valid_q && u_ingest.merge_op_q == scu_pkg::DN_ROW),
+  .finish_chal_valid (finish_chal_valid),
+  .finish_waiting    (u_finish.state_q == u_finish.STATE_CHALLENGE)
 );

@@ -1,6 +1,6 @@
 #!/bin/sh
 # ---------------------------------------------------------------------------
-# targets.sh: reducer bound and merge rate over the bench runs
+# targets.sh: reducer bound, merge rate and challenge routing over the bench runs
 # ---------------------------------------------------------------------------
 root=$(cd "$(dirname "$0")/.." && pwd)
 
@@ -37,6 +37,6 @@ while read -r plusargs; do
     status=1
   fi
   echo "$verdict $name"
-  grep -h -A1 "^reducer bound\|^merge rate\|^ERROR\|^FATAL" "$log" | head -n 6 | sed 's/^/    /'
+  grep -h -A1 "^challenge routing\|^reducer bound\|^merge rate\|^ERROR\|^FATAL" "$log" | head -n 8 | sed 's/^/    /'
 done < "$build/runs.txt"
 exit $status

@@ -1,6 +1,6 @@
 #!/bin/sh
 # ---------------------------------------------------------------------------
-# throughput_faults.sh: reducer bound and merge rate checks on faulty RTL
+# throughput_faults.sh: bound bench checks on faulty RTL
 # ---------------------------------------------------------------------------
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,7 +9,7 @@ build=${BUILD:-$root/build/bench_targets_faults}
 # Each fault, patched into a copy of rtl/, must fail the workload run on the
 # assertion named after it
 status=0
-for fault in reducer_extra_stage:a_reducer merge_bubble:a_merge_rate; do
+for fault in reducer_extra_stage:a_reducer merge_bubble:a_merge_rate finish_challenge_stray:a_finish_challenge; do
   name=${fault%%:*}
   check=${fault#*:}
   rm -rf "${build:?}/$name"
