@@ -203,6 +203,17 @@ held, sink clusters of 20 within 50 um gave 54.5 ps, clusters of 12 within
 is a cure, and none was taken into the flow. The fix wants the east end's
 clock wiring itself shortened or its routing held (section 5).
 
+The top's survivor 13 (the challenge of every round, lane rounds' too,
+offered to the finisher) changes no output, since the finisher takes a
+challenge only while it waits for one. A third bound bench check now
+asserts that the broadcast offers the finisher a challenge only in that
+state (``a_finish_challenge``, ``make bench-targets``). It passes in all
+twelve bench runs, with 3 to 99 challenges offered to the finisher in each,
+and ``make test-bench-targets`` sees it fail on that fault
+(``finish_challenge_stray``) in test=workload, as the other two checks fail
+on theirs. Sign-off's own bench does not carry the bound checks, so its
+mutant check still counts 13 as a survivor.
+
 ``make scan-sim-top`` and ``make xprop-top`` pass on the L5 netlists (152
 chains, 104,003 flops, the longest 698 in a lane and 638 at the top).
 ``make bench-targets`` and ``make unit-top`` pass, and the CI trial below
@@ -225,8 +236,9 @@ top run 9.
   through ``check-targets``. Section 4 gives the cause as far as it was
   traced and what was tried.
 - The top's size stays open: 55,552 logic cells against 42,000.
-- Four mutant survivors have neither a test nor a proof (13, 90, 108, 110;
+- Three mutant survivors have neither a test nor a proof (90, 108, 110;
   the reasons of the run record "Top sign-off pass", section 5, stand).
+  Survivor 13 is caught by a bound bench check only (section 4).
 - Hold buffers: 6,955 in a lane and 12,690 at the top, mostly on scan
   paths.
 - The lane's clock skew meets its 50 ps target by 0.4 ps.
