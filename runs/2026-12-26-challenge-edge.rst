@@ -203,6 +203,17 @@ held, sink clusters of 20 within 50 um gave 54.5 ps, clusters of 12 within
 is a cure, and none was taken into the flow. The fix wants the east end's
 clock wiring itself shortened or its routing held (section 5).
 
+The balance miss has a cause of its own. The top's tree reaches the lanes'
+clock pins 232.1 ps ahead of the mean of the top's registers at SS (440.2
+against 672.3 ps), which matches the lane's slow view: its late clock-tree
+arc reads 224.5 to 251.0 ps, with the sign-off derates in it, and its early
+arc 163.5 to 190.0 ps. The target counts the lane's own mean insertion
+without derates, 191.1 ps, so the tree that balances the lanes on the late
+arc leaves them about 40 ps early by the target's measure. On L4 the same
+offset read -24.0 ps. Read this way, the balance target and the views that
+the tree builder reads measure the lane's insertion differently; it was
+found by reading the figures and the view, and no tree was built to test it.
+
 The top's survivor 13 (the challenge of every round, lane rounds' too,
 offered to the finisher) changes no output, since the finisher takes a
 challenge only while it waits for one. A third bound bench check now
