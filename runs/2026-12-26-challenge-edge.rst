@@ -206,10 +206,11 @@ clock wiring itself shortened or its routing held (section 5).
 The balance miss has a cause of its own. The top's tree reaches the lanes'
 clock pins 232.1 ps ahead of the mean of the top's registers at SS (440.2
 against 672.3 ps), which matches the lane's slow view: its late clock-tree
-arc reads 224.5 to 251.0 ps, with the sign-off derates in it, and its early
-arc 163.5 to 190.0 ps. The target counts the lane's own mean insertion
-without derates, 191.1 ps, so the tree that balances the lanes on the late
-arc leaves them about 40 ps early by the target's measure. On L4 the
+arc reads 224.5 to 251.0 ps over the input slews, close to the lane's
+latest register (224.1 ps without derates), and its early arc 163.5 to
+190.0 ps. The target counts the lane's mean insertion, 191.1 ps, so a tree
+that balances the lanes on the late arc leaves them about 40 ps early by
+the target's measure. On L4 the
 balance read -24.0 ps. Read this way, the balance target and the views that
 the tree builder reads measure the lane's insertion differently; it was
 found by reading the figures and the view, and no tree was built to test it.
