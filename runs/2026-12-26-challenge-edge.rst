@@ -233,7 +233,9 @@ ran them.
 
 A CI trial from a fresh clone of commit f76966a with an empty HOME
 (``.ci/run``) passed 13 of 13 steps in about 30 minutes, beside the DRC of
-top run 9.
+top run 9, and a second at commit a92922d, with the challenge routing
+check, passed 13 of 13 in about 30 minutes. Later commits change only the
+README and this record.
 
 .. image:: images/2026-12-26-scu_top-l5.png
    :width: 560
