@@ -18,9 +18,11 @@ The unit is built in ASAP7 at 1.0 GHz as eight hardened lane partitions
 ``scu_top``. A lane holds up to 256 rows of its eighth of the row space and
 runs the rounds over them. The top merges and steers the input, adds the
 lanes' round sums, broadcasts the challenges, runs the last three rounds
-across the lanes and holds the register ring. The planned size is
-8 × 27,000 + 14,000 = 230,000 cells and 8 × 11 = 88 SRAM macros. The cell
-counts are estimates and are replaced by the figures of the first synthesis.
+across the lanes and holds the register ring. The planned size, taken from
+the first synthesis, is about 47,000 cells a lane and 56,000 at the top, about
+432,000 cells in all, with 8 × 11 = 88 SRAM macros. The first estimate of
+8 × 27,000 + 14,000 = 230,000 cells left out the pipelined spine, the
+reducer's registers and the finisher's store.
 
 A segment has a row space of 2^n rows, with n from 4 to 20 set over the
 register ring. The row index has n bits. Its top three bits select the lane,

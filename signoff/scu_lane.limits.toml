@@ -32,3 +32,10 @@ name           = "*"
 modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"          # 209.30 x 193.32 um, 52% starting utilization
+max    = 40470

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 kind  = "block"
 kit   = "asap7"
-cells = 28000                    # twice the 14,000-cell top estimate
+cells = 112000                   # twice the corrected 56,000-cell top estimate
+                                 # (first synthesis 55,552; the plan gave 14,000)
 
 # ------------------------------------------------------------------
 # Limits
@@ -78,3 +79,10 @@ load_ff    = 4
 figure = "lane_multiplier_cycles"
 value  = "bench_lane_cycles * bench_lane_multipliers"
 max    = 14000
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"          # 958.28 x 479.14 um, 2:1, lanes at 52%
+max    = 459200
