@@ -53,12 +53,12 @@ export RTL_FILES
 
 LANE_SDC     := $(wildcard constraints/scu_lane.*.sdc) constraints/scu_common.sdc
 TOP_SDC      := $(wildcard constraints/scu_top.*.sdc) constraints/scu_common.sdc
-SETUP_TCL    := flow/common/setup.tcl
+SETUP_TCL    := flow/common/setup.tcl tools/estimates.tcl
 FLOORPLAN_COMMON := $(SETUP_TCL) flow/common/floorplan_procs.tcl flow/common/scan_replace.tcl flow/common/check_macros.tcl
 POWER_COMMON     := $(SETUP_TCL) flow/common/check_supply.tcl
 PLACE_COMMON     := $(SETUP_TCL) flow/common/scan_stitch.tcl flow/common/check_macros.tcl \
                     flow/common/check_supply.tcl flow/common/place_reports.tcl
-CTS_COMMON       := $(SETUP_TCL) flow/common/sram_clock.tcl flow/common/stage_reports.tcl
+CTS_COMMON       := $(SETUP_TCL) flow/common/stage_reports.tcl
 ROUTE_COMMON     := $(SETUP_TCL) flow/common/stage_reports.tcl $(LIB_FILES_FF)
 FIX_COMMON       := $(ROUTE_COMMON) flow/common/routed_fix.tcl tools/routed_repair.tcl flow/common/check_supply.tcl
 
@@ -123,6 +123,12 @@ LANE_FINAL_VIEWS    := $(LANE)/views/scu_lane.lef $(LANE)/views/scu_lane_ss.lib 
 LANE_FINAL_VIEW_ENV := LANE_LEF=$(LANE)/views/scu_lane.lef LANE_LIB=$(LANE)/views/scu_lane_ss.lib \
                        LANE_LIB_FF=$(LANE)/views/scu_lane_ff.lib
 
+# The tree builder takes copies whose clock-tree-path arcs give the lane's
+# mean register insertion in place of its latest register.
+LANE_TREE_VIEWS     := $(LANE)/views/scu_lane_ss_tree.lib $(LANE)/views/scu_lane_ff_tree.lib
+LANE_TREE_VIEW_ENV  := LANE_LEF=$(LANE)/views/scu_lane.lef LANE_LIB=$(LANE)/views/scu_lane_ss_tree.lib \
+                       LANE_LIB_FF=$(LANE)/views/scu_lane_ff_tree.lib
+
 $(eval $(call stage,scu_lane,floorplan,$(LANE)/synth/scu_lane.v,$(FLOORPLAN_COMMON),))
 $(eval $(call stage,scu_lane,power,$(LANE)/floorplan/floorplan.odb,$(POWER_COMMON),))
 $(eval $(call stage,scu_lane,place,$(LANE)/power/power.odb,$(PLACE_COMMON),))
@@ -133,7 +139,7 @@ $(eval $(call stage,scu_lane,fix,$(LANE)/route/route.odb,$(FIX_COMMON),TWO_CORNE
 $(eval $(call stage,scu_top,floorplan,$(TOP)/synth/scu_top.v,$(FLOORPLAN_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,power,$(TOP)/floorplan/floorplan.odb,$(POWER_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,place,$(TOP)/power/power.odb,$(PLACE_COMMON) flow/scu_top/spares.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
-$(eval $(call stage,scu_top,cts,$(TOP)/place/place.odb,$(ROUTE_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1))
+$(eval $(call stage,scu_top,cts,$(TOP)/place/place.odb,$(ROUTE_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS) $(LANE_TREE_VIEWS),$(LANE_TREE_VIEW_ENV) TWO_CORNERS=1))
 $(eval $(call stage,scu_top,grt,$(TOP)/cts/cts.odb,$(ROUTE_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
 $(eval $(call stage,scu_top,route,$(TOP)/grt/grt.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
 $(eval $(call stage,scu_top,fix,$(TOP)/route/route.odb,$(FIX_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
@@ -207,6 +213,8 @@ $(LANE)/abstract/scu_lane_ss.lib: $(LANE)/abstract/inputs.sha
 
 views-lane: $(LANE)/views/scu_lane_ss.lib
 
+$(LANE_TREE_VIEWS): $(LANE)/views/scu_lane_ss.lib ;
+
 $(LANE)/views/inputs.sha: $(LANE)/final/scu_lane.gds FORCE
 	@scripts/stamp.sh $@ $(LANE)/fix/fix.odb $(LANE)/fix/scu_lane.spef flow/scu_lane/views.tcl $(SETUP_TCL) $(LANE_SDC) -- $(LIB_FILES_TT) $(LIB_FILES_FF)
 
@@ -218,6 +226,10 @@ $(LANE)/views/scu_lane_ss.lib: $(LANE)/views/inputs.sha
 	  LEVEL=scu_lane STAGE_DIR=$(LANE)/views PREVIOUS=$(LANE)/fix/fix.odb CORNER=$$corner \
 	    CORNER_LIB_FILES="$$libs" CLOCK_TREE=1 SPEF=$(LANE)/fix/scu_lane.spef \
 	    scripts/run_logged.sh $(LANE)/views/views_$$corner.log $(PNR) flow/scu_lane/views.tcl || exit 1; \
+	done
+	@for corner in ss ff; do \
+	  scripts/tree_view.py $(LANE)/views/scu_lane_$$corner.lib $(LANE)/views/insertion_$$corner.txt \
+	    $(LANE)/views/scu_lane_$${corner}_tree.lib || exit 1; \
 	done
 
 # ---------------------------------------------------------------------------

@@ -733,13 +733,19 @@ lanes. Every lane port lies on the lane's spine edge.
 ----------------------
 
 core_clk enters at the west edge and ring_clk at the north edge. The lanes
-have their own trees, and the top's tree is balanced against the lanes'
-insertion delay, which is taken from the lane's timing view and checked by
-flat timing of the whole block. The SRAM clock pins hang on the register tree
-rather than on a tree of their own, so that the macros' clock arrives with
-that of their registers and their 50 ps hold requirement does not cost
-thousands of buffers. Each SRAM gets a leaf buffer of its own beside its
-clock pin, fed from the nearest net that feeds the register leaves.
+have their own trees, and the top's tree is balanced against the lanes' mean
+register insertion delay. That figure is measured on the routed lane and
+given to the tree builder in a copy of the lane's timing view, whose
+clock-tree-path arcs otherwise follow the lane's latest register. Flat timing
+of the whole block checks the result. The SRAM clock pins are sinks of the
+register tree, balanced with their registers rather than on a tree of their
+own, so that their 50 ps hold requirement does not cost thousands of
+buffers.
+
+Wire estimates during placement, tree building and global routing are made
+from the extraction rules. With the platform's correlation values instead,
+the top's trunks on M6 and M7 were priced at M5's resistance, and a tree
+balanced to 22 ps showed 73 ps of skew once extracted.
 
 The trees are held to the targets below, which the project's own check
 measures on the final layouts at the slow and fast corners, from the tree's

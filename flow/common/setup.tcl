@@ -72,6 +72,7 @@ if {[info exists env(SDC_FILE)]} {
   read_sdc constraints/$level.$sdc_mode.sdc
 }
 source $env(PLATFORM_DIR)/setRC.tcl
+source tools/estimates.tcl
 set_dont_use $env(DONT_USE_CELLS)
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]

@@ -1,24 +1,19 @@
 # ---------------------------------------------------------------------------
-# cts.tcl: lane clock tree, SRAM clocks and timing repair
+# cts.tcl: lane clock tree and timing repair
 # ---------------------------------------------------------------------------
 source flow/common/setup.tcl
-source flow/common/sram_clock.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# The platform prices clock wires at 51 ohm/um. The tree's upper levels run
-# on M5 at 19, so the tree is built and timed with M5 wires.
-set detached [detach_sram_clocks]
-set_wire_rc -clock -layer M5
-
+# The SRAM clock pins are ordinary sinks, balanced with the registers that
+# feed them. Hung on their own buffers after the tree, they arrived up to
+# 50 ps late, and the lane's skew rose to 68 ps.
 clock_tree_synthesis \
   -root_buf  BUFx12f_ASAP7_75t_L \
   -buf_list  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_slew  55 \
   -max_skew  30
-
-hang_sram_clocks $detached
 
 # ---------------------------------------------------------------------------
 # Constraints behind the tree

@@ -13,6 +13,20 @@ set corner $env(CORNER)
 write_timing_model -library_name scu_lane_$corner -cell_name scu_lane $stage_dir/scu_lane_$corner.lib
 report_clock_latency > $stage_dir/clock_latency_$corner.txt
 
+# Mean register insertion, without derates, for the top's tree builder
+unset_timing_derate
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {[llength $arrivals] == 0} {
+  error "no register clock pins on core_clk"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set insertion [open $stage_dir/insertion_$corner.txt w]
+puts $insertion "mean_insertion_ps [format %.2f $mean]"
+close $insertion
+
 # The LEF blocks every layer that the lane uses over its whole area. With
 # the routed shapes kept instead, the top's wires met the lane's own wires at
 # its pins and were read as shorts.

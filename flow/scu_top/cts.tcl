@@ -7,12 +7,9 @@ source flow/scu_top/margins.tcl
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
-# The lanes are sinks of core_clk with the insertion delay that their timing
-# views give, so the tree reaches their clock pins that much earlier than the
-# top's own registers. The platform prices clock wires at 51 ohm/um; the
-# upper levels run on M5 at 19.
-set_wire_rc -clock -layer M5
-
+# The lanes are sinks of core_clk with the insertion delay of their tree
+# views, the lane's mean register insertion, so the tree reaches their clock
+# pins that much earlier than the top's own registers.
 clock_tree_synthesis \
   -root_buf  BUFx12f_ASAP7_75t_L \
   -buf_list  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
