@@ -38,7 +38,10 @@ def main():
         words = insertion_file.read().split()
     if len(words) != 2 or words[0] != "mean_insertion_ps":
         fail(f"{insertion_path}: expected 'mean_insertion_ps VALUE'")
-    mean = float(words[1])
+    try:
+        mean = float(words[1])
+    except ValueError:
+        fail(f"{insertion_path}: mean insertion '{words[1]}' is not a number")
     if not 0 < mean < 1000:
         fail(f"{insertion_path}: mean insertion {mean} ps is not a clock insertion delay")
 
