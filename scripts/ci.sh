@@ -7,11 +7,9 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.result
 
-# step NAME COMMAND...: run one check, log it and count it
+# step NAME COMMAND...: run one check, log it and keep its result
 step() {
   local name=$1
   shift
@@ -19,11 +17,10 @@ step() {
   local start=$SECONDS
   echo "== $name"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$out/$name.result"
     echo "   pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo FAIL > "$out/$name.result"
     echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   | /'
   fi
@@ -40,14 +37,33 @@ signoff_step() {
   tail -n 1 "$log.raw" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# ---------------------------------------------------------------------------
+# Top-level function checks
+# ---------------------------------------------------------------------------
+# The top's lock, design, bench, mutant and coverage checks take about as
+# long as every other step together, and write nothing that those read, so
+# they run beside the rest. The sign-off runs of the two groups split the
+# machine's 15 cores as 8 and 7 threads. The flow keeps its own thread
+# count, because placement need not come out the same with another.
+top_function() {
+  step top-function signoff_step "$out/top-function" signoff/scu_top.toml \
+    --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff/scu_top.function"
+}
+
+top_function > "$out/top-function.steps" 2>&1 &
+top_pid=$!
+
+# ---------------------------------------------------------------------------
+# Every other step, in order
+# ---------------------------------------------------------------------------
+threads=7
+
 # Reference model
 step model python3 model/check_model.py
 
-# Function of each level: lock, design, bench, mutants and coverage
+# Lane function: lock, design, bench, mutants and coverage
 step lane-function signoff_step "$out/lane-function" signoff/scu_lane.toml \
-  --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff/scu_lane.function"
-step top-function signoff_step "$out/top-function" signoff/scu_top.toml \
-  --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff/scu_top.function"
+  --only lock,design,bench,mutants,coverage -j $threads --out "$out/signoff/scu_lane.function"
 
 # Top-level unit tests with the behavioural lane
 step unit-top make unit-top
@@ -70,13 +86,28 @@ step lane-scan make scan-sim-lane SCAN_LANE_NETLIST=build/flow/scu_lane/place/pl
 
 # Constraints and taps of each level before routing
 step lane-early signoff_step "$out/lane-early" signoff/scu_lane.toml \
-  --early build/flow/scu_lane/place/place.def -j 8 --out "$out/signoff/scu_lane.early"
+  --early build/flow/scu_lane/place/place.def -j $threads --out "$out/signoff/scu_lane.early"
 step top-synth make synth-top
 step top-early signoff_step "$out/top-early" signoff/scu_top.toml \
-  --early build/flow/scu_top/synth/scu_top.v -j 8 --out "$out/signoff/scu_top.early"
+  --early build/flow/scu_top/synth/scu_top.v -j $threads --out "$out/signoff/scu_top.early"
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+wait "$top_pid"
+cat "$out/top-function.steps"
+
+# ---------------------------------------------------------------------------
+# Count
+# ---------------------------------------------------------------------------
+# A step without a result, because its group stopped early, counts as failed
+passed=0
+failed=0
+for name in model lane-function top-function unit-top bench-targets bench-targets-faults proofs \
+            xprop flow lane-scan lane-early top-synth top-early; do
+  if [ "$(cat "$out/$name.result" 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $name"
+  fi
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
