@@ -539,3 +539,6 @@ run-script:
 	  scripts/run_logged.sh $(OUT)/$(notdir $(basename $(SCRIPT))).log $(PNR) $(SCRIPT)
 
 .PHONY: run-script
+
+# Hand-off views and pin order
+include flow/handoff.mk

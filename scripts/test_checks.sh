@@ -51,5 +51,11 @@ expect_failure floorplan_macro_flipped "FAIL  macros" \
   scripts/check_floorplan.py --level scu_lane --def tests/cases/lane_bad_floorplan.def \
     --settings tests/cases/lane_bad_floorplan.json --checks macros --lef $LIBRARY_LEFS
 
+# Pin order: a DEF without pins, a pin inside the die
+expect_failure pin_order_no_pins "no PINS section" \
+  scripts/pin_order.py --def tests/cases/pin_order_no_pins.def --out "$out/pin_order_no_pins.rst"
+expect_failure pin_order_off_edge "touches no edge" \
+  scripts/pin_order.py --def tests/cases/pin_order_off_edge.def --out "$out/pin_order_off_edge.rst"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
