@@ -58,7 +58,7 @@ FLOORPLAN_COMMON := $(SETUP_TCL) flow/common/floorplan_procs.tcl flow/common/sca
 POWER_COMMON     := $(SETUP_TCL) flow/common/check_supply.tcl
 PLACE_COMMON     := $(SETUP_TCL) flow/common/scan_stitch.tcl flow/common/check_macros.tcl \
                     flow/common/check_supply.tcl flow/common/place_reports.tcl
-CTS_COMMON       := $(SETUP_TCL) flow/common/stage_reports.tcl
+CTS_COMMON       := $(SETUP_TCL) flow/common/stage_reports.tcl flow/common/scan_restitch.tcl
 ROUTE_COMMON     := $(SETUP_TCL) flow/common/stage_reports.tcl $(LIB_FILES_FF)
 FIX_COMMON       := $(ROUTE_COMMON) flow/common/routed_fix.tcl tools/routed_repair.tcl flow/common/check_supply.tcl
 
@@ -139,7 +139,7 @@ $(eval $(call stage,scu_lane,fix,$(LANE)/route/route.odb,$(FIX_COMMON),TWO_CORNE
 $(eval $(call stage,scu_top,floorplan,$(TOP)/synth/scu_top.v,$(FLOORPLAN_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,power,$(TOP)/floorplan/floorplan.odb,$(POWER_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
 $(eval $(call stage,scu_top,place,$(TOP)/power/power.odb,$(PLACE_COMMON) flow/scu_top/spares.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV)))
-$(eval $(call stage,scu_top,cts,$(TOP)/place/place.odb,$(ROUTE_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS) $(LANE_TREE_VIEWS),$(LANE_TREE_VIEW_ENV) TWO_CORNERS=1))
+$(eval $(call stage,scu_top,cts,$(TOP)/place/place.odb,$(ROUTE_COMMON) flow/common/scan_restitch.tcl flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS) $(LANE_TREE_VIEWS),$(LANE_TREE_VIEW_ENV) TWO_CORNERS=1))
 $(eval $(call stage,scu_top,grt,$(TOP)/cts/cts.odb,$(ROUTE_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
 $(eval $(call stage,scu_top,route,$(TOP)/grt/grt.odb,$(ROUTE_COMMON) $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))
 $(eval $(call stage,scu_top,fix,$(TOP)/route/route.odb,$(FIX_COMMON) flow/scu_top/margins.tcl $(LANE_FINAL_VIEWS),$(LANE_FINAL_VIEW_ENV) TWO_CORNERS=1 CLOCK_TREE=1))

@@ -51,6 +51,12 @@ expect_failure floorplan_macro_flipped "FAIL  macros" \
   scripts/check_floorplan.py --level scu_lane --def tests/cases/lane_bad_floorplan.def \
     --settings tests/cases/lane_bad_floorplan.json --checks macros --lef $LIBRARY_LEFS
 
+# Scan restitch: a forked chain, an open scan_out, two clocks, a synchronizer
+expect_failure restitch_fork "forks" env RESTITCH_CASE=fork $PNR tests/cases/scan_restitch_bad.tcl
+expect_failure restitch_open "ends on" env RESTITCH_CASE=open $PNR tests/cases/scan_restitch_bad.tcl
+expect_failure restitch_clocks "has flops of the clocks" env RESTITCH_CASE=clocks $PNR tests/cases/scan_restitch_bad.tcl
+expect_failure restitch_sync "synchronizer flop" env RESTITCH_CASE=sync $PNR tests/cases/scan_restitch_bad.tcl
+
 # Pin order: a DEF without pins, a pin inside the die
 expect_failure pin_order_no_pins "no PINS section" \
   scripts/pin_order.py --def tests/cases/pin_order_no_pins.def --out "$out/pin_order_no_pins.rst"

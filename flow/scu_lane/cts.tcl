@@ -25,6 +25,16 @@ read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+# The chains were stitched by location before the tree existed, so most
+# links joined two leaves and needed hold buffers. They are reordered by
+# leaf before any repair, since the new links load the flops' QN nets.
+source flow/common/scan_restitch.tcl
+estimate_parasitics -placement
+restitch_scan_chains [scan_chains]
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # Hold keeps 10 ps in hand, because flat timing across the levels read hold
