@@ -607,9 +607,12 @@ OCV.
 
 The design has full scan with clock gating. Flops are swapped to SDFH scan
 flops after the floorplan and stitched by location after global placement,
-within each level. The 152 chains are numbered as in the table below, and each
-chain holds flops of one clock domain only. A lockup latch (DLLx1) is used
-only where this cannot hold.
+within each level. Once the clock tree is built, each chain is reordered by
+clock leaf before any timing repair, keeping its flops and its first and
+last flop, so that neighbours on a chain share a leaf wherever they can and
+the shift links need few hold buffers. The 152 chains are numbered as in the
+table below, and each chain holds flops of one clock domain only. A lockup
+latch (DLLx1) is used only where this cannot hold.
 
 ===============  ==================  ======================
 Chains           Level               Clock domain
