@@ -6,7 +6,10 @@ Gwalior-SCU design review
 ===========
 
 The plan was reviewed before design work by working concrete cases through
-it, and reviewed a second time after the first fixes. The findings are listed
+it, and reviewed a second time after the first fixes. A third review, given
+only the requirements and the specification, took the ECO revision's plan
+(section 12) and the clock and scan changes of layout L6 (sections 8 and
+9.5); its findings are R3-1 to R3-14. The findings are listed
 in the table below with their failing case, severity, fix and the test or run
 that covers them. Tests are runs of the top-level testbench ``tb/scu_tb.sv``
 selected by plusarg, and section numbers refer to the specification unless
@@ -241,3 +244,73 @@ yet.
        cleared, until the core echoes that start or a reset cancels it
        (interface specification section 4.4).
      - test=review, test=back_to_back
+   * - R3-1
+     - At SS the ingest valid inputs have 303 to 318 ps from pin to register, and the path through the skid logic needs 350 to 360 ps. The trial on L5 measured -127.8 ps. The only repair named is an RTL change, which the stage rules out.
+     - serious
+     - Open. The ECO carries its RTL change as a patch in eco/ that make applies to a copy, and the frozen logic is compared against the patched RTL.
+     - planned: the ECO revision's check-eco and sign-off run at 500 ps
+   * - R3-2
+     - tr_eval_tready to the reducer's open_lane_q misses 650 ps by 54 ps before and after the trial. The steps left are hold and routing measures.
+     - serious
+     - Open. tready is registered beside its pin and the reducer acts on it one cycle later, as an RTL patch of the ECO.
+     - planned: as R3-1, at 650 ps
+   * - R3-3
+     - The plan's clock slew target is at the typical corner. A tree built to 60 ps there reads 84 to 95 ps at SS.
+     - minor
+     - No SDC change: the SDC sets no clock-path slew limit, and the 60 ps figure is sign-off's own clock check at TT. The tree is built to a 55 ps slew aim.
+     - sign-off clocks check, lane run 4
+   * - R3-4
+     - The frozen-tree check forbids every new leaf sink, so only the 216 west-end spares can serve, though R3-2 needs flops at the east end.
+     - moderate
+     - Open. The freeze is defined on clock buffers, gates, their places and the nets above the leaves, and new sinks join existing leaves.
+     - planned: the ECO's own limit checks
+   * - R3-5
+     - A 3 um keep-out around every clock cell holds about half of the spine's cells and still leaves the register clock pins' access free to move.
+     - moderate
+     - Open. Clock wires and their pin access are held as fixed obstacles for the router.
+     - planned: the ECO's frozen-tree check
+   * - R3-6
+     - The ECO's sign-off configuration holds the base budgets (550 and 400 ps), so it would pass a transcript path that misses 650 ps.
+     - moderate
+     - check-eco measures the ECO's 650 and 500 ps budgets and says so, since sign-off takes the lock's budget first.
+     - make check-eco (trial on L5: fails on both budgets)
+   * - R3-7
+     - The trial's cell count does not add up (402 + 8 + 5 is 415, not 410), and the 883 removed cells are left out.
+     - moderate
+     - Open. Removed cells are counted, and the count is projected for the whole ECO.
+     - planned: the ECO's cell-count check
+   * - R3-8
+     - With the top balanced on the lanes' mean insertion, a lane's port registers can sit 80 ps or more from the top's, and dn_* hold at FF would be about 25 ps short.
+     - moderate
+     - Hold repair at the top sees the lane's port arcs, and flat timing times the lanes' own registers against the top's.
+     - make flat-timing on L6 (run record "Clock tree and hold repair (layout L6)")
+   * - R3-9
+     - SRAM clocks balanced with their registers would need 1 to 4 hold buffers on each of a lane's 1,326 SRAM inputs for the 50 ps hold.
+     - moderate
+     - None: on L6, 151 hold buffers serve SRAM inputs in a lane (430 on L5), since the input registers stand at the pins.
+     - scripts/hold_report.tcl on L6 (run record "Clock tree and hold repair (layout L6)")
+   * - R3-10
+     - The 216 spare flops serve no step of the ECO plan as it stands.
+     - minor
+     - Open. The ECO plan names the step that uses them, or the spares are removed before the release.
+     - planned: the ECO revision
+   * - R3-11
+     - The stated pin pitch (0.096 um) does not give the stated span of 25.6 um.
+     - minor
+     - Open. The plan states the placement that the stage makes.
+     - planned: pin order of the ECO revision
+   * - R3-12
+     - The base figure of the ingest miss is given as 83 ps in the text and -71.0 ps in the table.
+     - minor
+     - Open. One measured figure is used.
+     - planned: the ECO revision's run record
+   * - R3-13
+     - The SS to FF ratio of 2.5 for hold pads disagrees with the library (1.73 to 2.13), and the trial's transcript hold of +4.7 ps is under the stage's own 5 ps.
+     - minor
+     - Open. The ratio is corrected and the 10 ps margin of the base repair is kept.
+     - planned: the ECO revision
+   * - R3-14
+     - Section 8 keeps a lockup-latch rule that never applies, since every chain has one clock, and does not say how links between leaves are closed.
+     - minor
+     - Section 8 states that hold repair closes the links between leaves and that no chain needs a lockup latch.
+     - make scan-sim-lane, scan-sim-top on L6

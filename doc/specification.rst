@@ -611,8 +611,9 @@ within each level. Once the clock tree is built, each chain is reordered by
 clock leaf before any timing repair, keeping its flops and its first and
 last flop, so that neighbours on a chain share a leaf wherever they can and
 the shift links need few hold buffers. The 152 chains are numbered as in the
-table below, and each chain holds flops of one clock domain only. A lockup
-latch (DLLx1) is used only where this cannot hold.
+table below, and each chain holds flops of one clock domain only, so no
+chain needs a lockup latch. Hold repair closes the links between leaves that
+the reorder leaves.
 
 ===============  ==================  ======================
 Chains           Level               Clock domain
@@ -847,21 +848,227 @@ number of base multipliers is set after the first synthesis to the value,
 12. ECO revision
 ================
 
-The ECO revision moves the ingest bus to the south edge and meets the final
-budgets of section 11.1. It is a script on the routed base database, under
-four limits: the clock tree stays frozen, the lane masters stay untouched, at
-most 2,000 top cells are added, resized or moved, and new flops join existing
-clock leaves and scan chains.
+The ECO revision moves the ingest bus to the south edge and holds the ingest
+and transcript ports to the final budgets of section 11.1. It is a scripted
+stage on the routed base top, the database that the base's repair on
+extracted wires leaves, so the base revision's RTL and scripts stay as they
+are and make still rebuilds the base. The stage changes no function and
+carries no RTL patch. It works under four limits: the clock tree stays
+frozen, the lane masters stay untouched, at most 2,000 top cells are added,
+resized or moved, and new flops join existing clock leaves and scan chains.
 
-The new ingest pins go at the west end of the south edge. Their wires run
-north on M7 over the south-west lane, about 180 um and unbuffered, since no
-top cell can stand on a lane, into the west end of the spine, where the
-merger's skid registers stand. That path fits the final 500 ps budget without
-new flops, and the channels stay plain. If routed timing shows that a register
-slice is needed after all, it goes into a region reserved at the west end of
-the spine, where the base design already holds spare scan flops on existing
-clock leaves and chains. The spares are counted in the chain lengths of
-section 8 and against the 2,000-cell limit. The transcript port registers
-keep slack beyond the final budget. The ECO sign-off run measures the
-budgets, compares the clock tree with the base and counts the changed
-cells.
+The stage finds the column, the spine, the pins and the clock tree by query,
+so it depends on no instance or net name of a particular base layout beyond
+the RTL's port and register names. The figures below were measured on
+layout L5.
+
+12.1 Pins
+---------
+
+The new ingest pins stand on the south edge below the west end column. The
+column is 43.63 um wide (section 9.3). Its rows take the west 33.48 um, and
+the rest is a channel beside lane 4. The 201 pins are the 64 data bits, last,
+valid and ready of each of the three streams. They alternate between M5
+(pitch 0.048 um) and M7 (pitch 0.064 um). Each layer takes every fourth M5
+or every third M7 track, 0.192 um on either layer, so the pins stand
+0.096 um apart and take 19.3 um of the edge. They start 1 um inside the
+core's west edge and stay at least 1 um from the edge's other pins, the
+nearest of which on L5 is test_mode at 32.1 um. The pin order from west to
+east is given in the table below.
+
+=======  =========================================================  ===========
+Stream   Pins, west to east                                         First layer
+=======  =========================================================  ===========
+a        ``in_a_tdata[0]`` to ``in_a_tdata[63]``, ``in_a_tlast``,   M5
+         ``in_a_tvalid``, ``in_a_tready``
+b        ``in_b_tdata[0]`` to ``in_b_tdata[63]``, ``in_b_tlast``,   M7
+         ``in_b_tvalid``, ``in_b_tready``
+c        ``in_c_tdata[0]`` to ``in_c_tdata[63]``, ``in_c_tlast``,   M5
+         ``in_c_tvalid``, ``in_c_tready``
+=======  =========================================================  ===========
+
+On L5 the pins run from x = 2.30 um to x = 27.90 um.
+
+12.2 Route and buffering
+------------------------
+
+The merger's skid registers stand at the north side of the spine's west end,
+262 to 283 um above the south edge, so every ingest wire runs about 280 um
+north through the column. Each wire gets two BUFx12f repeaters in the
+column's rows, at one and two thirds of the way to the spine's north edge
+(95 and 190 um), so no piece is much longer than 95 um. The driver of each
+ready output in the spine drives the piece to the far repeater, so it is
+sized to BUFx12f too. No cell stands on a lane, and the channels stay plain.
+The pieces route on M3 to M7 in the column. With the platform's wire values
+(M5 0.019 kohm and 0.17 fF a micron) each piece and its repeater cost about
+40 ps at SS, 120 to 130 ps from pin to the first gate in the spine.
+
+The pins' old wires and the wires of every changed net are removed, and an
+incremental global route and the detailed router lay them again. A step
+that would remove the wires of a clock net stops the stage. The router
+keeps the other wires but moves them where a neighbour needs the room. In
+a trial that changed cells beside the core clock's root buffer it moved the
+pin access of the root net by 0.14 um, so the repairs leave every cell
+within 3 um of a clock buffer or gate alone.
+
+12.3 Budgets
+------------
+
+A port path has the period less the port delay, from the mean clock arrival
+at the registers, to reach its register. At SS the launch counts from the
+mean arrival with the late derate, and the capture register's clock comes
+with the early derate, so 5% OCV on an insertion of about 690 ps takes
+about 70 ps of the path's time, on top of the register's own place in the
+tree. At FF the same derates work the other way, so each input path must
+take 45 to 55 ps before the capture edge for hold. The budgets at SS are
+worked from the routed base in the table below.
+
+=====================================  ===============  ===============
+Item, setup at SS                      Ingest input     Transcript input
+=====================================  ===============  ===============
+Period                                 1,000 ps         1,000 ps
+Port delay                             500 ps           650 ps
+Mean arrival with late derate          742 ps           742 ps
+Capture clock with early derate        610 ps           637 ps
+Clock uncertainty                      30 ps            30 ps
+Setup time                             20 to 35 ps      18 to 30 ps
+Left from pin to register              about 300 ps     about 195 ps
+=====================================  ===============  ===============
+
+The ingest ready outputs fit once the wire is in place. The data and last
+inputs fit too where their pads can go, because the wire delays each bit
+more at FF than the base's pads did. The valid inputs do not fit. A stream's valid gates the load
+enable of all 65 bits of both skid entries, so behind the 120 to 130 ps of
+wire it meets the accept gate, the enable logic, a fan-out tree to 65 loads
+and the load multiplexer, about 230 ps together. On L5 the base itself
+misses the 500 ps budget on these paths by 83 ps at SS, with the pins on
+the west edge.
+
+The transcript's port registers stand beside their pins, but at 650 ps
+their inputs miss on the base by 61 to 67 ps at SS. The base's hold repair
+padded each input with up to six buffers for the 550 ps budget. A pad
+buffer's delay at SS is about 2.5 times its delay at FF, so the 195 ps at SS
+hold a pad of about 80 ps at FF, enough for hold with a few ps to spare,
+and the stage keeps only as many pads as hold needs.
+
+12.4 Repair
+-----------
+
+The stage repairs the port paths alone, with every other cell and net held,
+so that paths the ECO does not reach keep their cells. It first takes out
+the pad buffers of the failing port paths that drive at most two loads
+within 10 um, where 5 ps of hold stays in hand at FF. It then sizes and
+buffers the failing port paths against the budgets with the top's setup
+margin of 15 ps added, and repairs their
+hold. Cells within 3 um of a clock buffer or gate are held as well
+(section 12.2). No logic is rebuilt, no register is copied and no register,
+clock buffer or lane is sized or moved. The port paths keep 5 ps of hold in hand
+in place of the flow's 10 ps, because the window between hold at FF and
+setup at SS on the transcript inputs is narrower than the pads' steps.
+
+12.5 Register slice and spares
+------------------------------
+
+If the ingest valid paths still miss once routed, a change to the skid
+buffer is needed, with its RTL patch in the ECO and applied by make to a
+copy. A register slice goes in the region ``eco_spares`` at the spine's
+west end (x = 1.30 to 21.30 um across the spine), which holds 216 spare
+SDFHx1 flops, 72 a stream, already on existing clock leaves and in the top's
+chains and counted in their lengths (section 8). A slice costs a cycle
+between pin and skid buffer, and with a registered ready the skid buffer
+then needs a third entry to keep one beat a cycle, so a slice needs more
+flops than the spares give. The smaller change takes valid out of the load
+enables. An entry then loads the stream's data whenever ready is high and
+the entry is free, and valid only advances the count. Valid then reaches
+only the count, ready and last registers of its stream. The change is
+sound only if the merger reads no entry that the count marks empty, which
+the patch's tests must show, since some of its stream-end terms read the
+head without its valid. The stage does not carry either change yet.
+
+12.6 Limits
+-----------
+
+How each limit is held in the stage and measured afterwards is given in
+the table below. ``make check-eco`` runs the measurements against the
+base's final layout and ``make test-eco-checks`` shows each of them failing
+on its bad input under ``tests/cases``.
+
+=========================  ===========================================  ==============================================
+Limit                      Held by                                      Measured by
+=========================  ===========================================  ==============================================
+Clock tree frozen          holding the clock nets, the cells that       tracing the clock network from ``core_clk``
+                           drive them, the registers, the lanes and     and ``ring_clk`` in both DEFs and comparing
+                           every cell within 3 um of a clock cell,      nets, wires, cells, places and sinks, and by
+                           and stopping at any step that would route    sign-off's frozen ``clock_tree``
+                           a clock net again
+Lane masters untouched     holding the lanes and reading the lane's     comparing each lane's place and orientation,
+                           views from the base's folders                the lane's LEF, SS and FF views with the
+                                                                        hashes that the base's last stage and the
+                                                                        ECO stage recorded, and the lane cell of the
+                                                                        ECO's GDS with the base's
+At most 2,000 top cells    changing only the repeaters and the cells    counting and listing the added, resized and
+added, resized or moved    of failing port paths                        moved cells of both DEFs, with removed cells
+                                                                        listed apart and fill left out
+New flops on leaves and    adding no flop, since a slice would take     finding each new flop on a leaf net of the
+chains                     the spares                                   base tree and on a traced chain, holding the
+                                                                        top chains to 1,000 flops, and by ``make
+                                                                        scan-sim-eco`` through every chain
+=========================  ===========================================  ==============================================
+
+12.7 Sign-off
+-------------
+
+The ECO revision is signed off by ``signoff/scu_top_eco.toml``. It includes
+the top's locked limits, times the functional mode with
+``constraints/scu_top_eco.func.sdc`` and the test modes with the base's
+constraints, and freezes the ports, the logic, the clock tree and the
+outline against the base's final DEF. The locked base budgets of the
+transcript and ingest ports match those ports first, so the sign-off run
+holds the ECO's constraints only to 550 ps and 400 ps. ``make check-eco``
+therefore times the ECO's layout at SS and FF with its extracted parasitics,
+one corner a session, confirms that the constraints set 650 ps and 500 ps
+on those ports, and reports their setup and hold slack.
+
+12.8 Trial on layout L5
+-----------------------
+
+The stage ran on a copy of layout L5. The port figures come from
+``make check-eco``, one corner a session with the stage's extracted
+parasitics, and the base's from the same check on the base layout. The
+results are given in the table below.
+
+=======================================  =============================  =============================
+Figure                                   Base L5, pins west             ECO on L5
+=======================================  =============================  =============================
+Ingest inputs at 500 ps, SS              setup -71.0 ps, hold +110.5    setup -127.8 ps, hold +71.0
+Ingest ready at 500 ps, SS               setup +206.6, hold +166.5      setup +61.3, hold +292.8
+Ingest at FF                                                            inputs +144.2 and +39.3,
+                                                                        ready +211.2 and +175.1
+Transcript inputs at 650 ps, SS          setup -54.2, hold +73.7        setup -54.2, hold +45.7
+Transcript outputs at 650 ps, SS         setup +77.4, hold +117.8       setup +77.4, hold +117.8
+Transcript at FF                                                        inputs +130.3 and +4.7,
+                                                                        outputs +198.8 and +57.1
+Top cells added, resized or moved                                       410 (402 added, 8 resized,
+                                                                        5 moved), 883 pads removed
+Clock tree                                                              unchanged, 1,502 nets, 1,500
+                                                                        buffers and gates, 14,777 sinks
+Lanes                                                                   unchanged in place, views and
+                                                                        GDS
+Scan chains                                                             152 traced, top chains at most
+                                                                        638 flops, no new flop
+Detailed routing                                                        no violation after each route
+=======================================  =============================  =============================
+
+The ECO revision does not yet meet the final budgets. Its ingest inputs
+miss by 128 ps at SS and its transcript inputs by 54 ps, as much as on the
+base. The worst ingest path runs from ``in_b_tvalid`` to a head entry's
+register, and about 40 data and last bits miss as well, because many of
+their pads and gates stand within 3 um of a leaf clock buffer and are held.
+Without that hold a trial reached -66 ps on the ingest inputs and -32 ps on
+the transcript inputs, but moved the pin access of two clock nets. The
+worst transcript path runs from ``tr_eval_tready`` to the reducer's
+``open_lane_q``. The ingest valid paths need the skid buffer change of
+section 12.5, and the other port paths need pads that are placed on the
+branches that lack hold and wires that keep clear of the clock's, neither
+of which the stage does yet. Sign-off's frozen check passes on the trial's
+layout (ports, logic, clock tree and outline).
