@@ -540,5 +540,6 @@ run-script:
 
 .PHONY: run-script
 
-# Hand-off views and pin order
+# ECO revision, then hand-off views and pin order
+include eco/eco.mk
 include flow/handoff.mk

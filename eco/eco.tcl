@@ -1,0 +1,606 @@
+# ---------------------------------------------------------------------------
+# eco.tcl: ingest pins to the south edge on the routed top
+# ---------------------------------------------------------------------------
+set ::scu_scan_controls_free 1
+source flow/common/setup.tcl
+source flow/scu_top/margins.tcl
+
+set port_hold_margin 5
+set pad_span    [expr {round(10 * $dbu)}]
+set extraction_rules $env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ---------------------------------------------------------------------------
+# Frozen objects
+# ---------------------------------------------------------------------------
+# The clock tree, the registers and the lanes stay as the base left them,
+# so no repair may size, buffer or move them. A register's clock pin is a
+# sink of the tree.
+set clock_nets {}
+set clock_cells 0
+foreach net [sta::find_all_clk_nets] {
+  lappend clock_nets [$net getName]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr clock_cells
+    }
+  }
+}
+set_dont_touch [all_registers]
+
+# The router takes the existing wires as they are but moves them where a
+# neighbour needs the room, so the repairs leave every cell within 3 um of
+# a clock buffer or gate alone, to keep the clock wires where they are.
+set clock_reach [expr {round(3 * $dbu)}]
+set clock_tiles [dict create]
+foreach net [sta::find_all_clk_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set box [[$iterm getInst] getBBox]
+      set tile [list [expr {[$box xMin] / (10 * $dbu)}] [expr {[$box yMin] / (10 * $dbu)}]]
+      dict lappend clock_tiles $tile [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc near_clock {inst} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $::clock_reach}]
+  set y0 [expr {[$box yMin] - $::clock_reach}]
+  set x1 [expr {[$box xMax] + $::clock_reach}]
+  set y1 [expr {[$box yMax] + $::clock_reach}]
+  set step [expr {10 * $::dbu}]
+  for {set tx [expr {$x0 / $step - 1}]} {$tx <= $x1 / $step} {incr tx} {
+    for {set ty [expr {$y0 / $step - 1}]} {$ty <= $y1 / $step} {incr ty} {
+      if {![dict exists $::clock_tiles [list $tx $ty]]} {
+        continue
+      }
+      foreach other [dict get $::clock_tiles [list $tx $ty]] {
+        lassign $other u0 v0 u1 v1
+        if {$u0 < $x1 && $u1 > $x0 && $v0 < $y1 && $v1 > $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: [llength $clock_nets] clock nets and $clock_cells clock cells held"
+
+# ---------------------------------------------------------------------------
+# Records of cells and nets
+# ---------------------------------------------------------------------------
+# Master, place and orientation of every cell but fill, and the pins of
+# every signal net, so that each step finds what it changed.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    dict set states [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_states {} {
+  set states [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+
+# ---------------------------------------------------------------------------
+# Placement and routing of a step's changes
+# ---------------------------------------------------------------------------
+# Every cell that a step left alone is LOCKED around the legalizer, so that
+# only new and resized cells move.
+proc place_changed {cells_before} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of every net whose pins changed, or whose cells moved or were
+# resized, are removed. The incremental global route that the step opened
+# and the detailed route lay them again. A clock net among them stops the
+# ECO.
+proc route_changed {cells_before nets_before} {
+  set cells_after [cell_states]
+  set touched [dict create]
+  dict for {net pins} [net_states] {
+    if {![dict exists $nets_before $net] || [dict get $nets_before $net] ne $pins} {
+      dict set touched $net 1
+    }
+  }
+  dict for {name state} $cells_after {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[$::block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {$net in $::clock_nets} {
+      error "eco: the step touched the clock net $net"
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
+  detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+proc extract_for_timing {} {
+  extract_parasitics -for_timing -ext_model_file $::extraction_rules
+  write_spef $::stage_dir/scu_top.spef
+  read_spef $::stage_dir/scu_top.spef
+}
+
+remove_fillers
+set base_cells   [cell_states]
+set cells_before $base_cells
+set nets_before  [net_states]
+
+# ---------------------------------------------------------------------------
+# West end column
+# ---------------------------------------------------------------------------
+# The column runs from the core's west edge to the south-west lane, and the
+# spine from that lane's north edge to the north row. The column's rows end
+# one channel short of the lane.
+set core [$block getCoreArea]
+set column_west [$core xMin]
+set column_east [$core xMax]
+set spine_south 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] == [$core yMin] && [$box xMin] < $column_east} {
+    set column_east [$box xMin]
+    set spine_south [$box yMax]
+  }
+}
+set spine_north [$core yMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] >= $spine_south && [$box yMin] < $spine_north} {
+    set spine_north [$box yMin]
+  }
+}
+set rows_east $column_west
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] == $column_west && [$box yMax] <= $spine_south} {
+    set rows_east [expr {max($rows_east, [$box xMax])}]
+  }
+}
+puts [format "eco: west end column %.3f to %.3f um, rows to %.3f um, spine %.3f to %.3f um" \
+  [expr {$column_west / double($dbu)}] [expr {$column_east / double($dbu)}] \
+  [expr {$rows_east / double($dbu)}] [expr {$spine_south / double($dbu)}] [expr {$spine_north / double($dbu)}]]
+
+# ---------------------------------------------------------------------------
+# Ingest pins
+# ---------------------------------------------------------------------------
+# Streams a, b and c from west to east, each with its data bits in order,
+# then last, valid and ready. Pins alternate between M5 and M7. Each layer
+# takes every fourth M5 or every third M7 track (0.192 um), so the pins
+# stand 0.096 um apart on their own tracks, a micron clear of the edge's
+# other pins.
+global_route -start_incremental
+
+set ingest_pins {}
+foreach stream {a b c} {
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend ingest_pins "in_${stream}_tdata\[$bit\]"
+  }
+  lappend ingest_pins in_${stream}_tlast in_${stream}_tvalid in_${stream}_tready
+}
+
+set die_south [[$block getDieArea] yMin]
+set taken {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {![string match in_* [$bterm getName]] && [$box yMin] == $die_south} {
+    lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+
+proc track_x {layer_name x} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] origin count step
+  return [expr {$origin + $step * int(ceil(($x - $origin) / double($step)))}]
+}
+
+proc clear_of {x taken clearance} {
+  foreach other [lsort -integer $taken] {
+    if {abs($other - $x) < $clearance} {
+      set x [expr {$other + $clearance}]
+    }
+  }
+  return $x
+}
+
+set clearance [expr {round(1.0 * $dbu)}]
+set slot      [expr {round(0.096 * $dbu)}]
+set x [expr {$column_west + $dbu}]
+set index 0
+set pin_table [open $stage_dir/pins.txt w]
+puts $pin_table [format "%-18s %-5s %9s %9s" pin layer x_um y_um]
+foreach name $ingest_pins {
+  set layer [expr {$index % 2 ? "M7" : "M5"}]
+  set x [track_x $layer [clear_of $x $taken $clearance]]
+  if {$x > $rows_east} {
+    error "eco: the ingest pins run past the column's rows at $name"
+  }
+  set bterm [$block findBTerm $name]
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] 0] -force_to_die_boundary
+  set box [$bterm getBBox]
+  puts $pin_table [format "%-18s %-5s %9.3f %9.3f" $name $layer \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set x [expr {$x + $slot}]
+  incr index
+}
+close $pin_table
+puts [format "eco: %d ingest pins on the south edge, %.3f to %.3f um" [llength $ingest_pins] \
+  [expr {($column_west + $dbu) / double($dbu)}] [expr {($x - $slot) / double($dbu)}]]
+
+# ---------------------------------------------------------------------------
+# Repeaters
+# ---------------------------------------------------------------------------
+# The skid registers stand at the north side of the spine, about 280 um
+# from the pins. Each ingest wire gets two buffers in the column, at a third
+# and two thirds of the way to the spine's north side, so that no piece
+# runs much over 100 um. A buffer goes in after the net's driver, so an
+# input's far buffer is made first and an output's near one.
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeaters {}
+foreach name $ingest_pins {
+  set bterm [$block findBTerm $name]
+  set box   [$bterm getBBox]
+  set x     [expr {min(([$box xMin] + [$box xMax]) / 2.0, $rows_east - 2 * $dbu) / $dbu}]
+  set near  [expr {$spine_north / 3.0 / $dbu}]
+  set far   [expr {min(2 * $spine_north / 3.0, $spine_south - $dbu) / $dbu}]
+  set places [list $near $far]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set places [list $far $near]
+  }
+  foreach y $places {
+    lappend repeaters [get_full_name [insert_buffer -net [[$bterm getNet] getName] \
+      -buffer_cell $repeater_cell -location [list $x $y] \
+      -buffer_name eco_ingest_buffer -net_name eco_ingest_net]]
+  }
+}
+puts "eco: [llength $repeaters] repeaters in the column"
+
+# Each ready output's driver in the spine now drives some 95 um of wire to
+# the far repeater, so it takes the repeaters' size.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: net [$net getName] has no driving cell"
+}
+
+foreach name $ingest_pins {
+  set bterm [$block findBTerm $name]
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set inst [driver_of $net]
+    if {[get_full_name [sta::db_inst_to_sta $inst]] ni $repeaters} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  if {[[$inst getMaster] getName] ne $repeater_cell && ![$inst isDoNotTouch] && ![near_clock $inst]} {
+    replace_cell [get_cells [get_full_name [sta::db_inst_to_sta $inst]]] $repeater_cell
+  }
+}
+place_changed $cells_before
+route_changed $cells_before $nets_before
+
+# ---------------------------------------------------------------------------
+# Repair on extracted wires
+# ---------------------------------------------------------------------------
+# The port paths are repaired against the budgets with the top's setup
+# margin added, and every other path keeps its cells. The port paths keep
+# 5 ps of hold in hand at FF, half of what the rest of the design keeps,
+# because the window between hold at FF and setup at SS on the transcript
+# inputs is narrower than the steps of their hold pads.
+set port_inputs  [get_ports {in_*_tdata* in_*_tvalid in_*_tlast tr_chal_tdata* tr_chal_tvalid tr_eval_tready}]
+set port_outputs [get_ports {in_*_tready tr_chal_tready tr_eval_tdata* tr_eval_tvalid tr_eval_tlast}]
+
+# Port paths that miss setup, and with hold also those short of the margin.
+# An endpoint keeps several paths, so that a data bit behind the worst
+# path of a valid input is seen too.
+proc port_paths {{hold 0}} {
+  set paths [concat \
+    [find_timing_paths -path_delay max -from $::port_inputs -group_path_count 10000 -endpoint_path_count 8 -slack_max 0] \
+    [find_timing_paths -path_delay max -to $::port_outputs -group_path_count 10000 -endpoint_path_count 8 -slack_max 0]]
+  if {$hold} {
+    lappend paths {*}[concat \
+      [find_timing_paths -path_delay min -from $::port_inputs -group_path_count 10000 -endpoint_path_count 8 \
+        -slack_max $::port_hold_margin] \
+      [find_timing_paths -path_delay min -to $::port_outputs -group_path_count 10000 -endpoint_path_count 8 \
+        -slack_max $::port_hold_margin]]
+  }
+  return $paths
+}
+
+proc earliest {pin what} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${what}_min_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+# Largest side of the box around a net's pins, in database units
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# The base's hold repair padded the port paths for budgets that left room,
+# and at the final budgets the pads cost the setup. A buffer of a failing
+# port path goes where it drives at most two loads within 10 um and the
+# hold margin stays in hand without it. A buffer that drives a longer wire
+# stays, since its driver would be slower with that wire.
+proc trim_port_buffers {} {
+  set removed 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set candidates {}
+    foreach path_end [port_paths] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set inst [$pin instance]
+        if {![get_property $inst is_buffer]} {
+          continue
+        }
+        set name [get_full_name $inst]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[$db_inst isDoNotTouch] || $name in $::repeaters || [near_clock $db_inst]} {
+          continue
+        }
+        set output [[$db_inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 3 || [llength [$output getBTerms]] > 0} {
+          continue
+        }
+        if {[net_span $output] > $::pad_span} {
+          continue
+        }
+        lappend candidates $name
+      }
+    }
+    set gone 0
+    foreach name [lsort -unique $candidates] {
+      if {[get_cells -quiet $name] eq ""} {
+        continue
+      }
+      set slack  [earliest [get_pins $name/Y] slack]
+      set before [earliest [get_pins $name/A] arrival]
+      set after  [earliest [get_pins $name/Y] arrival]
+      if {![llength $slack] || ![llength $before] || ![llength $after]} {
+        continue
+      }
+      set delay [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$before]}]
+      if {[tcl::mathfunc::min {*}$slack] - $delay < $::port_hold_margin} {
+        continue
+      }
+      remove_buffers [get_cells $name]
+      if {[get_cells -quiet $name] eq ""} {
+        incr gone
+      }
+    }
+    incr removed $gone
+    if {$gone == 0} {
+      break
+    }
+  }
+  puts "eco: $removed buffers taken off the port paths"
+}
+
+# Holds every cell and net that no port path to be mended passes, and
+# returns them, so that the repairs reach nothing else.
+proc hold_off_path {} {
+  set on_path [dict create]
+  foreach path_end [port_paths 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_port]} {
+        set db_net [[$::block findBTerm [get_full_name $pin]] getNet]
+      } else {
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        dict set on_path [$db_inst getName] 1
+        set db_net [[$db_inst findITerm [get_property $pin lib_pin_name]] getNet]
+      }
+      if {$db_net ne "NULL"} {
+        dict set on_path net:[$db_net getName] 1
+      }
+    }
+  }
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![$inst isDoNotTouch] && (![dict exists $on_path [$inst getName]] || [near_clock $inst])} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $on_path net:[$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "eco: [dict size $on_path] cells and nets on port paths to mend, [llength $held] others held"
+  return $held
+}
+
+# Pads off the failing port paths
+extract_for_timing
+set cells_before [cell_states]
+set nets_before  [net_states]
+set ::scu_port_margin $::scu_setup_margin
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+global_route -start_incremental
+trim_port_buffers
+place_changed $cells_before
+route_changed $cells_before $nets_before
+
+# Sizing, buffering and hold of the port paths alone
+extract_for_timing
+set cells_before [cell_states]
+set nets_before  [net_states]
+global_route -start_incremental
+set held [hold_off_path]
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -skip_last_gasp
+repair_timing -hold -hold_margin $port_hold_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+place_changed $cells_before
+route_changed $cells_before $nets_before
+
+unset ::scu_port_margin
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Fillers and checks
+# ---------------------------------------------------------------------------
+set fillers {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+source flow/common/check_supply.tcl
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+extract_for_timing
+source flow/common/stage_reports.tcl
+
+# Changed cells, fill aside, against the base
+set changes [open $stage_dir/changes.txt w]
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+dict for {name state} [cell_states] {
+  if {![dict exists $base_cells $name]} {
+    puts $changes "added    $name [lindex $state 0]"
+    dict incr counts added
+    continue
+  }
+  set base [dict get $base_cells $name]
+  if {[lindex $base 0] ne [lindex $state 0]} {
+    puts $changes "resized  $name [lindex $base 0] [lindex $state 0]"
+    dict incr counts resized
+  }
+  if {[lrange $base 1 end] ne [lrange $state 1 end]} {
+    puts $changes "moved    $name [lrange $base 1 end] [lrange $state 1 end]"
+    dict incr counts moved
+  }
+}
+set after [cell_states]
+dict for {name state} $base_cells {
+  if {![dict exists $after $name]} {
+    puts $changes "removed  $name [lindex $state 0]"
+    dict incr counts removed
+  }
+}
+close $changes
+puts "eco: cells against the base: $counts"
+
+# Port paths at each corner
+set report [open $stage_dir/ports.txt w]
+puts $report [format "%-10s %-7s %-6s %10s %10s" ports corner side setup_ps hold_ps]
+foreach {group patterns} {
+  ingest     {in_*}
+  transcript {tr_*}
+} {
+  set ports [get_ports $patterns]
+  foreach corner {slow fast} {
+    foreach direction {from to} {
+      set setup [find_timing_paths -corner $corner -path_delay max -$direction $ports -group_path_count 1]
+      set hold  [find_timing_paths -corner $corner -path_delay min -$direction $ports -group_path_count 1]
+      puts $report [format "%-10s %-7s %-6s %10.1f %10.1f" $group $corner \
+        [expr {$direction eq "from" ? "input" : "output"}] \
+        [expr {[$setup slack] * 1e12}] [expr {[$hold slack] * 1e12}]]
+    }
+  }
+}
+close $report
+
+write_db      $stage_dir/eco.odb
+write_def     $stage_dir/scu_top.def
+write_verilog $stage_dir/scu_top.v
