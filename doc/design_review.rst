@@ -247,13 +247,13 @@ yet.
    * - R3-1
      - At SS the ingest valid inputs have 303 to 318 ps from pin to register, and the path through the skid logic needs 350 to 360 ps. The trial on L5 measured -127.8 ps. The only repair named is an RTL change, which the stage rules out.
      - serious
-     - Open. The ECO carries its RTL change as a patch in eco/ that make applies to a copy, and the frozen logic is compared against the patched RTL.
-     - planned: the ECO revision's check-eco and sign-off run at 500 ps
+     - ``eco/skid_load.patch`` takes valid out of the skid entries' load enables. The stage copies the change into the routed base and rebuilds the count, ready and tlast registers so that valid picks their next state at the last gate. The sign-off configuration reads the patched RTL and netlist. On L6 the ingest inputs meet 500 ps with +17.8 ps at SS (specification, section 12.9).
+     - make check-eco on L6 (run record "ECO revision on layout L6"); sign-off bench on the patched RTL
    * - R3-2
      - tr_eval_tready to the reducer's open_lane_q misses 650 ps by 54 ps before and after the trial. The steps left are hold and routing measures.
      - serious
-     - Open. tready is registered beside its pin and the reducer acts on it one cycle later, as an RTL patch of the ECO.
-     - planned: as R3-1, at 650 ps
+     - ``eco/eval_ready.patch`` registers the handshake in ``sent_q`` beside the pin, and the reducer treats the output register as empty in the next cycle, so the ports behave as before. On L6 the transcript inputs meet 650 ps with +16.3 ps at SS.
+     - make check-eco on L6, make bench-targets-eco, make test-eco-rtl
    * - R3-3
      - The plan's clock slew target is at the typical corner. A tree built to 60 ps there reads 84 to 95 ps at SS.
      - minor
@@ -262,13 +262,13 @@ yet.
    * - R3-4
      - The frozen-tree check forbids every new leaf sink, so only the 216 west-end spares can serve, though R3-2 needs flops at the east end.
      - moderate
-     - Open. The freeze is defined on clock buffers, gates, their places and the nets above the leaves, and new sinks join existing leaves.
-     - planned: the ECO's own limit checks
+     - No flop is added: ``sent_q`` takes the cell, place, leaf and chain position of ``done_q``, which its patch makes unneeded. The freeze stays as the requirements state it, with sinks and wires compared, and a new flop would be allowed on an existing leaf with its stub wire only.
+     - make check-eco on L6 (scan: no new flop)
    * - R3-5
      - A 3 um keep-out around every clock cell holds about half of the spine's cells and still leaves the register clock pins' access free to move.
      - moderate
-     - Open. Clock wires and their pin access are held as fixed obstacles for the router.
-     - planned: the ECO's frozen-tree check
+     - Open. Pads near clock cells may now be taken out, but the router still moves clock wires beside rerouted nets: 147 clock nets on L6, mostly around the reducer's patched logic. Routing the changed nets alone with the clock wiring held is not done yet.
+     - make check-eco on L6 (clock tree fails)
    * - R3-6
      - The ECO's sign-off configuration holds the base budgets (550 and 400 ps), so it would pass a transcript path that misses 650 ps.
      - moderate
@@ -277,8 +277,8 @@ yet.
    * - R3-7
      - The trial's cell count does not add up (402 + 8 + 5 is 415, not 410), and the 883 removed cells are left out.
      - moderate
-     - Open. Removed cells are counted, and the count is projected for the whole ECO.
-     - planned: the ECO's cell-count check
+     - Removed cells count against the limit and each cell counts once (a cell both resized and moved on L5 explains 410). On L6 the whole ECO, patches included, changes 2,148 cells, over the limit.
+     - make check-eco on L6 (changed cells fails)
    * - R3-8
      - With the top balanced on the lanes' mean insertion, a lane's port registers can sit 80 ps or more from the top's, and dn_* hold at FF would be about 25 ps short.
      - moderate
@@ -292,23 +292,23 @@ yet.
    * - R3-10
      - The 216 spare flops serve no step of the ECO plan as it stands.
      - minor
-     - Open. The ECO plan names the step that uses them, or the spares are removed before the release.
-     - planned: the ECO revision
+     - Open. Neither RTL change uses them (specification, section 12.5). They are to be removed from the base before the release.
+     - planned: the base revision
    * - R3-11
      - The stated pin pitch (0.096 um) does not give the stated span of 25.6 um.
      - minor
-     - Open. The plan states the placement that the stage makes.
-     - planned: pin order of the ECO revision
+     - Each pin is moved up to its own layer's next track, so the pins stand 0.128 um apart on average over 25.6 um (section 12.1).
+     - the stage's pins.txt on L6: 2.296 to 27.900 um
    * - R3-12
      - The base figure of the ingest miss is given as 83 ps in the text and -71.0 ps in the table.
      - minor
-     - Open. One measured figure is used.
-     - planned: the ECO revision's run record
+     - The text uses the measured -71.0 ps and takes the logic's share from the trial (section 12.3).
+     - trial on L5 (section 12.8)
    * - R3-13
      - The SS to FF ratio of 2.5 for hold pads disagrees with the library (1.73 to 2.13), and the trial's transcript hold of +4.7 ps is under the stage's own 5 ps.
      - minor
-     - Open. The ratio is corrected and the 10 ps margin of the base repair is kept.
-     - planned: the ECO revision
+     - Partly closed. The ratio is given as 1.7 to 2.1 with the derate's reach stated (section 12.3). The stage still keeps 5 ps of hold on port paths, and on L6 the transcript inputs end at +1.9 ps of hold at FF.
+     - make check-eco on L6
    * - R3-14
      - Section 8 keeps a lockup-latch rule that never applies, since every chain has one clock, and does not say how links between leaves are closed.
      - minor

@@ -852,15 +852,18 @@ The ECO revision moves the ingest bus to the south edge and holds the ingest
 and transcript ports to the final budgets of section 11.1. It is a scripted
 stage on the routed base top, the database that the base's repair on
 extracted wires leaves, so the base revision's RTL and scripts stay as they
-are and make still rebuilds the base. The stage changes no function and
-carries no RTL patch. It works under four limits: the clock tree stays
-frozen, the lane masters stay untouched, at most 2,000 top cells are added,
-resized or moved, and new flops join existing clock leaves and scan chains.
+are and make still rebuilds the base. Two RTL changes of the top, kept as
+patches in ``eco/`` and applied by make to a copy of ``rtl/``, shorten the
+paths from ``in_*_tvalid`` and ``tr_eval_tready`` (section 12.5). The ports
+behave in every cycle as in the base revision. The stage works under four
+limits: the clock tree stays frozen, the lane masters stay untouched, at
+most 2,000 top cells are added, resized or moved, and new flops join
+existing clock leaves and scan chains.
 
 The stage finds the column, the spine, the pins and the clock tree by query,
 so it depends on no instance or net name of a particular base layout beyond
-the RTL's port and register names. The figures below were measured on
-layout L5.
+the RTL's port and register names. The figures of sections 12.1 to 12.4
+were measured on layout L5, and section 12.9 gives those of layout L6.
 
 12.1 Pins
 ---------
@@ -869,11 +872,12 @@ The new ingest pins stand on the south edge below the west end column. The
 column is 43.63 um wide (section 9.3). Its rows take the west 33.48 um, and
 the rest is a channel beside lane 4. The 201 pins are the 64 data bits, last,
 valid and ready of each of the three streams. They alternate between M5
-(pitch 0.048 um) and M7 (pitch 0.064 um). Each layer takes every fourth M5
-or every third M7 track, 0.192 um on either layer, so the pins stand
-0.096 um apart and take 19.3 um of the edge. They start 1 um inside the
-core's west edge and stay at least 1 um from the edge's other pins, the
-nearest of which on L5 is test_mode at 32.1 um. The pin order from west to
+(pitch 0.048 um) and M7 (pitch 0.064 um). Each pin is set 0.096 um past the
+one before and then moved up to the next track of its own layer, so the
+pins stand 0.128 um apart on average and take 25.6 um of the edge, within
+the column's 33.48 um of rows. They start 1 um inside the core's west edge
+and stay at least 1 um from the edge's other pins, the nearest of which is
+test_mode at 32.1 um. The pin order from west to
 east is given in the table below.
 
 =======  =========================================================  ===========
@@ -887,7 +891,7 @@ c        ``in_c_tdata[0]`` to ``in_c_tdata[63]``, ``in_c_tlast``,   M5
          ``in_c_tvalid``, ``in_c_tready``
 =======  =========================================================  ===========
 
-On L5 the pins run from x = 2.30 um to x = 27.90 um.
+On L5 and L6 the pins run from x = 2.30 um to x = 27.90 um.
 
 12.2 Route and buffering
 ------------------------
@@ -908,8 +912,10 @@ incremental global route and the detailed router lay them again. A step
 that would remove the wires of a clock net stops the stage. The router
 keeps the other wires but moves them where a neighbour needs the room. In
 a trial that changed cells beside the core clock's root buffer it moved the
-pin access of the root net by 0.14 um, so the repairs leave every cell
-within 3 um of a clock buffer or gate alone.
+pin access of the root net by 0.14 um, so the repairs size no cell within
+3 um of a clock buffer or gate. That does not keep the clock wires in
+place: on L6 the router changed the wires of 147 clock nets beside the
+nets that the RTL changes route again (section 12.9).
 
 12.3 Budgets
 ------------
@@ -937,19 +943,24 @@ Left from pin to register              about 300 ps     about 195 ps
 
 The ingest ready outputs fit once the wire is in place. The data and last
 inputs fit too where their pads can go, because the wire delays each bit
-more at FF than the base's pads did. The valid inputs do not fit. A stream's valid gates the load
-enable of all 65 bits of both skid entries, so behind the 120 to 130 ps of
-wire it meets the accept gate, the enable logic, a fan-out tree to 65 loads
-and the load multiplexer, about 230 ps together. On L5 the base itself
-misses the 500 ps budget on these paths by 83 ps at SS, with the pins on
-the west edge.
+more at FF than the base's pads did. In the base revision the valid inputs
+do not fit. A stream's valid gates the load enable of all 65 bits of both
+skid entries, so behind the 120 to 130 ps of wire it meets the accept gate,
+the enable logic, a fan-out tree to 130 loads and the load multiplexer. On
+L5 the base misses the 500 ps budget on its ingest inputs by 71.0 ps at SS
+with the pins on the west edge, and with the pins moved the worst valid
+path missed by 127.8 ps (section 12.8), so the logic behind the wire takes
+about 300 ps, not the 230 ps first estimated.
 
 The transcript's port registers stand beside their pins, but at 650 ps
 their inputs miss on the base by 61 to 67 ps at SS. The base's hold repair
-padded each input with up to six buffers for the 550 ps budget. A pad
-buffer's delay at SS is about 2.5 times its delay at FF, so the 195 ps at SS
-hold a pad of about 80 ps at FF, enough for hold with a few ps to spare,
-and the stage keeps only as many pads as hold needs.
+padded each input with up to six buffers for the 550 ps budget. The pad
+buffers' delay at SS is 1.7 to 2.1 times their delay at FF in the
+library, so the 195 ps at SS hold a pad of about 100 ps at FF, against a
+hold need of 55 to 65 ps, and the stage keeps only as many pads as hold
+needs. The table applies the 5% derate to the clocks only. With the data
+paths derated by 5% as well, about 289 ps are left on the ingest inputs
+and 176 ps on the transcript inputs.
 
 12.4 Repair
 -----------
@@ -960,30 +971,76 @@ the pad buffers of the failing port paths that drive at most two loads
 within 10 um, where 5 ps of hold stays in hand at FF. It then sizes and
 buffers the failing port paths against the budgets with the top's setup
 margin of 15 ps added, and repairs their
-hold. Cells within 3 um of a clock buffer or gate are held as well
-(section 12.2). No logic is rebuilt, no register is copied and no register,
-clock buffer or lane is sized or moved. The port paths keep 5 ps of hold in hand
-in place of the flow's 10 ps, because the window between hold at FF and
-setup at SS on the transcript inputs is narrower than the pads' steps.
+hold. Cells within 3 um of a clock buffer or gate are held against sizing
+(section 12.2), but their pads may be taken out. Apart from the edits of
+section 12.5, no logic is rebuilt, no register is copied and no register,
+clock buffer or lane is sized or moved. The port paths keep 5 ps of hold in
+hand in place of the flow's 10 ps. By the library's ratio of section 12.3
+the window on the transcript inputs is about 40 ps, wider than one pad
+step, so the flow's 10 ps would fit as well.
 
-12.5 Register slice and spares
-------------------------------
+12.5 RTL changes
+----------------
 
-If the ingest valid paths still miss once routed, a change to the skid
-buffer is needed, with its RTL patch in the ECO and applied by make to a
-copy. A register slice goes in the region ``eco_spares`` at the spine's
-west end (x = 1.30 to 21.30 um across the spine), which holds 216 spare
-SDFHx1 flops, 72 a stream, already on existing clock leaves and in the top's
-chains and counted in their lengths (section 8). A slice costs a cycle
-between pin and skid buffer, and with a registered ready the skid buffer
-then needs a third entry to keep one beat a cycle, so a slice needs more
-flops than the spares give. The smaller change takes valid out of the load
-enables. An entry then loads the stream's data whenever ready is high and
-the entry is free, and valid only advances the count. Valid then reaches
-only the count, ready and last registers of its stream. The change is
-sound only if the merger reads no entry that the count marks empty, which
-the patch's tests must show, since some of its stream-end terms read the
-head without its valid. The stage does not carry either change yet.
+Two patches change the top's RTL. They are applied in this order to a copy
+of ``rtl/`` by ``make eco-rtl``, and the copy is synthesised as the base
+was, against the ECO's constraints (``make synth-eco``). Each patch gives
+its reason in its header.
+
+=========================  ===================================================
+Patch                      Change
+=========================  ===================================================
+``eco/skid_load.patch``    A free skid entry loads the stream's data in every
+                           cycle, and only the count says which entries hold a
+                           beat. Valid reaches the count, ready and tlast
+                           registers alone, not the 130 data loads.
+``eco/eval_ready.patch``   ``tr_eval_tready`` reaches only ``sent_q``, which
+                           registers the handshake. In the cycle after a
+                           transfer the output register counts as empty, the
+                           round opens and ``segment_done`` rises from
+                           ``sent_q``. ``done_q`` is no longer needed.
+=========================  ===================================================
+
+The first change is sound because every read of a head in the merger is
+qualified by its valid: the pops, the phase changes, the order check, the
+weight lock and the merge stage's payload, which is only used with a valid
+merge or weight beat. The second keeps every port and the outstanding round
+exactly as before in every cycle, since ``tr_eval_tvalid`` is low in the
+cycle after a transfer in both revisions and a waiting beat loads at its
+end. The 7-cycle reducer bound is therefore unchanged. The sign-off
+testbench and the bound checks of ``make bench-targets-eco`` run on the
+patched copy.
+
+No tool computes the netlist change, so ``eco/netlist_patch.py`` derives
+it. It matches the patched netlist to the routed base's by register and
+port names, and the logic between them by structure (seen through buffers
+and inverter pairs) and by signatures from a random simulation of both
+netlists from the same register values. Every register input, clock-gate
+enable, lane input and output whose signal has no match is mended. A base
+gate is rewired in place where every load of it wants the change, and the
+patched netlist's gates are copied where not. The logic behind
+``in_*_tvalid``, ``in_*_tlast`` and ``tr_eval_tready`` is always copied.
+The count, ready and tlast registers of each stream are rebuilt as two
+copies of their logic, for valid low and for valid high, which valid picks
+at an AO22 in front of each register, because synthesis left valid six
+gates deep there. Gates left without a load are removed. ``sent_q`` takes
+the cell of ``done_q`` (``eco/registers.txt``), so it keeps that cell's
+place, clock leaf and scan chain position, and the ECO adds no flop.
+
+New gates must not slow the output ports. A gate output that reaches an
+output port through buffers and inverters takes no new load, and a copy of
+its gate serves the new loads instead. A new gate that reads a net of an
+output port's fan-in stands among that net's drivers. A copied gate off
+the ports' paths, or a rewired base gate, reads a register of such a
+fan-in through a buffer beside the register. Without these rules the first
+runs with the rebuilt registers met the ingest inputs but missed
+``tr_eval_tlast`` by up to 767 ps, since a register beside its pin then
+drove 88 to 140 fF.
+
+The spare flops of the region ``eco_spares`` (x = 1.30 to 21.30 um across
+the spine's west end, 216 SDFHx1, 72 a stream) serve neither change. A
+register slice between pin and skid buffer would cost a cycle and a third
+skid entry, 131 flops a stream against the 72 spares, and is not needed.
 
 12.6 Limits
 -----------
@@ -991,27 +1048,33 @@ head without its valid. The stage does not carry either change yet.
 How each limit is held in the stage and measured afterwards is given in
 the table below. ``make check-eco`` runs the measurements against the
 base's final layout and ``make test-eco-checks`` shows each of them failing
-on its bad input under ``tests/cases``.
+on its bad input under ``tests/cases``. A removed cell changes the routed
+base as an added one does, so it counts against the 2,000. The clock tree
+counts as frozen only if no clock buffer, gate or clock net is added,
+removed, resized or moved, no sink changes and no clock wire is moved or
+removed. A register that takes a base register's cell is compared under
+the base register's name, since it keeps that cell's place, leaf and
+chain.
 
 =========================  ===========================================  ==============================================
 Limit                      Held by                                      Measured by
 =========================  ===========================================  ==============================================
 Clock tree frozen          holding the clock nets, the cells that       tracing the clock network from ``core_clk``
                            drive them, the registers, the lanes and     and ``ring_clk`` in both DEFs and comparing
-                           every cell within 3 um of a clock cell,      nets, wires, cells, places and sinks, and by
-                           and stopping at any step that would route    sign-off's frozen ``clock_tree``
-                           a clock net again
+                           the sizes of cells within 3 um of a clock    nets, wires, cells, places and sinks, and by
+                           cell, and stopping at any step that would    sign-off's frozen ``clock_tree``
+                           route a clock net again
 Lane masters untouched     holding the lanes and reading the lane's     comparing each lane's place and orientation,
                            views from the base's folders                the lane's LEF, SS and FF views with the
                                                                         hashes that the base's last stage and the
                                                                         ECO stage recorded, and the lane cell of the
                                                                         ECO's GDS with the base's
-At most 2,000 top cells    changing only the repeaters and the cells    counting and listing the added, resized and
-added, resized or moved    of failing port paths                        moved cells of both DEFs, with removed cells
-                                                                        listed apart and fill left out
-New flops on leaves and    adding no flop, since a slice would take     finding each new flop on a leaf net of the
-chains                     the spares                                   base tree and on a traced chain, holding the
-                                                                        top chains to 1,000 flops, and by ``make
+At most 2,000 top cells    changing only the repeaters, the cells of    counting and listing the added, removed,
+added, resized or moved    failing port paths and the logic of the      resized and moved cells of both DEFs, each
+                           RTL changes                                  cell once, fill left out
+New flops on leaves and    adding no flop: the new register takes       finding each new flop on a leaf net of the
+chains                     the cell of the one that the RTL change      base tree and on a traced chain, holding the
+                           makes unneeded                               top chains to 1,000 flops, and by ``make
                                                                         scan-sim-eco`` through every chain
 =========================  ===========================================  ==============================================
 
@@ -1019,10 +1082,14 @@ chains                     the spares                                   base tre
 -------------
 
 The ECO revision is signed off by ``signoff/scu_top_eco.toml``. It includes
-the top's locked limits, times the functional mode with
+the top's locked limits, reads the patched RTL through the design
+description that ``make eco-rtl`` writes beside it, takes the patched
+netlist as its synthesised reference, times the functional mode with
 ``constraints/scu_top_eco.func.sdc`` and the test modes with the base's
-constraints, and freezes the ports, the logic, the clock tree and the
-outline against the base's final DEF. The locked base budgets of the
+constraints, and freezes the ports, the clock tree and the outline against
+the base's final DEF. The logic is not frozen against the base, whose
+function the patches change. Its equivalence with the patched netlist is
+sign-off's equivalence check. The locked base budgets of the
 transcript and ingest ports match those ports first, so the sign-off run
 holds the ECO's constraints only to 550 ps and 400 ps. ``make check-eco``
 therefore times the ECO's layout at SS and FF with its extracted parasitics,
@@ -1072,3 +1139,34 @@ section 12.5, and the other port paths need pads that are placed on the
 branches that lack hold and wires that keep clear of the clock's, neither
 of which the stage does yet. Sign-off's frozen check passes on the trial's
 layout (ports, logic, clock tree and outline).
+
+12.9 ECO on layout L6
+---------------------
+
+The stage ran with both RTL patches on a copy of layout L6, and ``make
+check-eco`` measured the results given in the table below (setup and hold
+slack in ps). The run record "ECO revision on layout L6" has the details.
+
+=======================================  ==================================
+Figure                                   ECO on L6, patched
+=======================================  ==================================
+Ingest inputs at 500 ps, SS              +17.8 / +46.5
+Ingest ready at 500 ps, SS               +58.0 / +337.2
+Ingest inputs and ready at FF            +209.7 / +20.6, +206.2 / +209.7
+Transcript inputs at 650 ps, SS          +16.3 / +33.8
+Transcript outputs at 650 ps, SS         +56.8 / +132.4
+Transcript inputs and outputs at FF      +161.7 / +1.9, +186.9 / +58.3
+Logic against the patched netlist        every register, clock-gate, lane
+                                         and output input matches
+Top cells added, removed, resized or     2,148: 761 added, 1,384 removed,
+moved                                    3 resized, 3 moved
+Clock tree                               cells, places and sinks unchanged,
+                                         wires of 147 nets changed
+Scan chains                              no new flop, top chains at most
+                                         638 flops
+=======================================  ==================================
+
+Every port group now meets its final budget at SS and FF. The stage still
+breaks two of its limits: the router moves clock wires beside the nets
+that it routes again, and the cell count exceeds 2,000 once removed cells
+are counted. The ECO revision is therefore not yet ready for sign-off.

@@ -16,23 +16,112 @@ ECO_LANE_ENV   := LANE_LEF=$(ECO_LANE)/views/scu_lane.lef LANE_LIB=$(ECO_LANE)/v
                   LANE_LIB_FF=$(ECO_LANE)/views/scu_lane_ff.lib
 ECO_SDC        := constraints/scu_top_eco.func.sdc constraints/scu_top.func.sdc constraints/scu_common.sdc
 
-.PHONY: eco-top final-eco check-eco test-eco-checks scan-sim-eco signoff-eco
+.PHONY: eco-top eco-rtl synth-eco bench-targets-eco test-eco-rtl final-eco check-eco test-eco-checks scan-sim-eco signoff-eco
 
 eco-top: $(ECO)/eco/eco.odb
+eco-rtl: $(ECO)/eco_rtl/applied.sha
+synth-eco: $(ECO)/synth/scu_top.v
 final-eco: $(ECO)/final/scu_top.gds
+
+# ---------------------------------------------------------------------------
+# Patched RTL and its synthesis
+# ---------------------------------------------------------------------------
+# The patches apply, in order, to a copy of rtl/, which stays as the base
+# revision froze it. The ECO's sign-off reads the copy through a design
+# description that differs from the base's in its RTL paths alone.
+ECO_PATCHES   := eco/skid_load.patch eco/eval_ready.patch
+ECO_RTL       := $(ECO)/eco_rtl
+ECO_RTL_FILES := $(patsubst $(RTL_DIR)/%,$(ECO_RTL)/%,$(RTL_FILES))
+
+$(ECO_RTL)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) $(ECO_PATCHES)
+
+$(ECO_RTL)/applied.sha: $(ECO_RTL)/inputs.sha
+	@echo "== scu_top ECO RTL"
+	@rm -f $(ECO_RTL)/*.sv $@
+	@cp $(RTL_FILES) $(ECO_RTL)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p2 -d $(ECO_RTL) --no-backup-if-mismatch < $$patch || { echo "FAIL  $$patch does not apply"; exit 1; }; \
+	done
+	@sed 's|"$(RTL_DIR)/|"$(ECO_RTL)/|' designs/scu_top.json > $(ECO_RTL)/scu_top.json
+	@cp $< $@
+
+$(ECO_RTL_FILES) $(ECO_RTL)/scu_top.json: $(ECO_RTL)/applied.sha
+
+# The patched top is synthesised as the base was, with the lane a black box
+# timed by its placed view, but against the ECO's port budgets, so that the
+# logic behind the late ingest and transcript inputs is built for them.
+$(ECO)/synth/inputs.sha: $(ECO_RTL)/applied.sha $(ECO_LANE)/abstract/scu_lane_ss.lib FORCE
+	@scripts/stamp.sh $@ $(ECO_RTL_FILES) tools/synth.tcl $(TOP_SDC) constraints/scu_top_eco.func.sdc \
+	  $(ECO_LANE)/abstract/scu_lane_ss.lib -- $(LIB_FILES)
+
+$(ECO)/synth/scu_top.v: $(ECO)/synth/inputs.sha
+	@echo "== scu_top ECO synthesis"
+	@RTL_FILES="$(ECO_RTL_FILES)" BLACKBOX_MODULES=scu_lane BLOCK_LIB_FILES=$(ECO_LANE)/abstract/scu_lane_ss.lib \
+	  scripts/run_logged.sh $(ECO)/synth/synth.log $(SYNTH) scu_top $(ECO)/synth constraints/scu_top_eco.func.sdc
+	@scripts/count_cells.py $@ > $(ECO)/synth/counts.txt && cat $(ECO)/synth/counts.txt
+
+# The bench's bound checks of the reducer, the merge rate and the challenge
+# routing, on the patched RTL.
+bench-targets-eco: $(ECO_RTL)/applied.sha
+	@echo "== reducer bound, merge rate and challenge routing, patched RTL"
+	@RTL=$(abspath $(ECO_RTL)) SIM_RTL="$(SIM_RTL)" BUILD=$(abspath $(ECO))/bench_targets tb/targets.sh
+
+# The bench must fail where the merger reads an empty entry or the port
+# offers a beat again after its transfer, the two hazards of the patches.
+ECO_RTL_FAULTS := tests/cases/eco_head_unqualified.patch tests/cases/eco_eval_valid_held.patch
+
+test-eco-rtl: $(ECO_RTL)/applied.sha
+	@echo "== bench on faulty copies of the patched RTL"
+	@status=0; for fault in $(ECO_RTL_FAULTS); do \
+	  name=$$(basename $$fault .patch); copy=$(abspath $(ECO))/faults/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp $(ECO_RTL)/*.sv $$copy/ && patch -s -p2 -d $$copy < $$fault || exit 1; \
+	  if RTL=$$copy SIM_RTL="$(SIM_RTL)" BUILD=$$copy/bench TESTS="stalls random back_to_back" \
+	    tb/targets.sh > $$copy/bench.log 2>&1; then \
+	    echo "FAIL  $$name: every bench run passed"; status=1; \
+	  else \
+	    echo "PASS  $$name: $$(grep -c '^FAIL' $$copy/bench.log) of $$(grep -c '^PASS\|^FAIL' $$copy/bench.log) bench runs fail"; \
+	  fi; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Logic edits
+# ---------------------------------------------------------------------------
+# The routed base's netlist against the patched RTL's, register by register
+# (eco/registers.txt names the base cells that serve new registers). The
+# logic behind the late inputs is taken from the patched netlist. The
+# stream registers that valid reaches are rebuilt, although their function
+# is unchanged, as two copies of their logic for valid low and high, which
+# valid picks at the last gate.
+ECO_LATE       := 'in_*_tvalid' 'in_*_tlast' tr_eval_tready
+ECO_REBUILT    := 'u_ingest.g_buffer*.u_buffer.count_q*' 'u_ingest.g_buffer*.u_buffer.ready_q*' \
+                  'u_ingest.g_buffer*.u_buffer.last_held_q*'
+ECO_PATCH_LEFS := $(CELL_LEF_FILES) $(ECO_LANE)/views/scu_lane.lef
+ECO_PATCH      := eco/netlist_patch.py --lef $(ECO_PATCH_LEFS) --lib $(LIB_FILES) --new $(ECO)/synth/scu_top.v
+
+$(ECO)/patch/inputs.sha: $(ECO)/synth/scu_top.v FORCE
+	@scripts/stamp.sh $@ $(ECO)/synth/scu_top.v $(ECO_BASE)/fix/scu_top.v eco/netlist_patch.py eco/registers.txt \
+	  $(ECO_PATCH_LEFS)
+
+$(ECO)/patch/edits.tcl: $(ECO)/patch/inputs.sha
+	@echo "== scu_top ECO logic edits"
+	@scripts/run_logged.sh $(ECO)/patch/patch.log $(PYTHON_EXE) $(ECO_PATCH) --base $(ECO_BASE)/fix/scu_top.v \
+	  --renamed eco/registers.txt --late $(ECO_LATE) --rebuild $(ECO_REBUILT) --split 'in_*_tvalid' --out $@.part
+	@mv $@.part $@
+	@tail -n 1 $(ECO)/patch/patch.log
 
 # ---------------------------------------------------------------------------
 # ECO stage
 # ---------------------------------------------------------------------------
-$(ECO)/eco/inputs.sha: $(ECO_BASE)/fix/fix.odb $(ECO_LANE_VIEWS) FORCE
-	@scripts/stamp.sh $@ $(ECO_BASE)/fix/fix.odb $(ECO_LANE_VIEWS) eco/eco.tcl $(ECO_SDC) $(ROUTE_COMMON) \
-	  flow/common/check_supply.tcl flow/scu_top/margins.tcl -- TWO_CORNERS=1 CLOCK_TREE=1
+$(ECO)/eco/inputs.sha: $(ECO_BASE)/fix/fix.odb $(ECO_LANE_VIEWS) $(ECO)/patch/edits.tcl FORCE
+	@scripts/stamp.sh $@ $(ECO_BASE)/fix/fix.odb $(ECO_LANE_VIEWS) $(ECO)/patch/edits.tcl eco/eco.tcl $(ECO_SDC) \
+	  $(ROUTE_COMMON) flow/common/check_supply.tcl flow/scu_top/margins.tcl -- TWO_CORNERS=1 CLOCK_TREE=1
 
 $(ECO)/eco/eco.odb: $(ECO)/eco/inputs.sha
 	@echo "== scu_top ECO"
 	@rm -f $@
 	@LEVEL=scu_top STAGE_DIR=$(ECO)/eco PREVIOUS=$(ECO_BASE)/fix/fix.odb SDC_FILE=constraints/scu_top_eco.func.sdc \
-	  $(ECO_LANE_ENV) TWO_CORNERS=1 CLOCK_TREE=1 \
+	  ECO_EDITS=$(ECO)/patch/edits.tcl $(ECO_LANE_ENV) TWO_CORNERS=1 CLOCK_TREE=1 \
 	  scripts/run_logged.sh $(ECO)/eco/eco.log $(PNR) eco/eco.tcl
 
 # ---------------------------------------------------------------------------
@@ -63,9 +152,14 @@ ECO_LEFS       := $(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES) $(ECO_LANE)/v
 ECO_SPEF_SLOW  ?= $(ECO)/final/scu_top.spef
 ECO_SPEF_FAST  ?= $(ECO)/final/scu_top.spef
 ECO_CHECK      := scripts/check_eco.py --base-def $(ECO_BASE)/final/scu_top.def --eco-def $(ECO)/final/scu_top.def \
-                  --lef $(ECO_LEFS) --chains $(ECO_BASE)/place/chains.txt
+                  --lef $(ECO_LEFS) --chains $(ECO_BASE)/place/chains.txt --renamed eco/registers.txt
 
 check-eco: $(ECO)/final/scu_top.gds $(ECO_BASE)/final/scu_top.gds
+	@echo "== ECO logic against the patched RTL's netlist"
+	@mkdir -p $(ECO_CHECKS)
+	@if $(PYTHON_EXE) $(ECO_PATCH) --check --base $(ECO)/final/scu_top.v > $(ECO_CHECKS)/logic.txt 2>&1; \
+	  then echo "PASS  logic          $$(head -n 1 $(ECO_CHECKS)/logic.txt)"; \
+	  else echo "FAIL  logic          $$(head -n 1 $(ECO_CHECKS)/logic.txt)"; exit 1; fi
 	@echo "== ECO limits and port budgets"
 	@$(ECO_CHECK) --out $(ECO_CHECKS) \
 	  --base-stamp $(ECO_BASE)/fix/inputs.sha --eco-stamp $(ECO)/eco/inputs.sha --lane-views $(ECO_LANE_VIEWS) \
@@ -74,11 +168,19 @@ check-eco: $(ECO)/final/scu_top.gds $(ECO_BASE)/final/scu_top.gds
 	  --fast-libs $(LIB_FILES_FF) $(MACRO_LIB_FILES) $(ECO_LANE)/views/scu_lane_ff.lib \
 	  --spef slow=$(ECO_SPEF_SLOW) fast=$(ECO_SPEF_FAST) --sdc constraints/scu_top_eco.func.sdc
 
-# Each limit check must fail on its bad input in tests/cases.
+# Each limit check must fail on its bad input in tests/cases, and the logic
+# check on the base's unpatched netlist.
 test-eco-checks: $(ECO)/final/scu_top.gds $(ECO_BASE)/final/scu_top.gds
 	@echo "== ECO checks on bad inputs"
+	@mkdir -p $(ECO_CHECKS)/tests
+	@sed -f tests/cases/eco_logic_unpatched.sed $(ECO_BASE)/final/scu_top.v > $(ECO_CHECKS)/tests/unpatched.v
+	@if $(PYTHON_EXE) $(ECO_PATCH) --check --base $(ECO_CHECKS)/tests/unpatched.v > $(ECO_CHECKS)/tests/logic.txt 2>&1; \
+	  then echo "FAIL  eco_logic_unpatched: the logic check passed on the base's netlist"; exit 1; \
+	  elif grep -q "[1-9][0-9]* sinks differ" $(ECO_CHECKS)/tests/logic.txt; \
+	  then echo "PASS  eco_logic_unpatched: $$(grep -m1 'sinks differ' $(ECO_CHECKS)/tests/logic.txt)"; \
+	  else echo "FAIL  eco_logic_unpatched: failed without differing sinks"; exit 1; fi
 	@BASE_DEF=$(ECO_BASE)/final/scu_top.def ECO_DEF=$(ECO)/final/scu_top.def LEFS="$(ECO_LEFS)" \
-	  CHAINS=$(ECO_BASE)/place/chains.txt BASE_STAMP=$(ECO_BASE)/fix/inputs.sha ECO_STAMP=$(ECO)/eco/inputs.sha \
+	  CHAINS=$(ECO_BASE)/place/chains.txt RENAMED=eco/registers.txt BASE_STAMP=$(ECO_BASE)/fix/inputs.sha ECO_STAMP=$(ECO)/eco/inputs.sha \
 	  LANE_VIEWS="$(ECO_LANE_VIEWS)" SLOW_LIBS="$(LIB_FILES) $(MACRO_LIB_FILES) $(ECO_LANE)/views/scu_lane_ss.lib" \
 	  ECO_SPEF=$(ECO_SPEF_SLOW) BASE_SPEF=$(ECO_BASE)/final/scu_top.spef OUT=$(ECO_CHECKS)/tests \
 	  tests/cases/eco_checks_bad.sh
@@ -95,8 +197,10 @@ scan-sim-eco: $(ECO)/final/scu_top.gds
 # Sign-off
 # ---------------------------------------------------------------------------
 signoff-eco: $(ECO)/final/scu_top.gds
-	signoff run signoff/scu_top_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_OUT)
+	signoff run signoff/scu_top_eco.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO) -D base=$(ECO_BASE) -D lane=$(ECO_LANE) \
+	  --out $(ECO_OUT)
 
-# The ECO's steps join make signoff once the ECO meets its budgets. On the
-# trial on layout L5 the ingest and transcript inputs missed them at SS
-# (specification, section 12.8), so make signoff leaves them out.
+# The ECO's steps join make signoff once the ECO meets its budgets and
+# limits. On layout L6 the budgets are met, but the clock wires and the
+# cell count break their limits (specification, section 12.9), so make
+# signoff leaves them out.

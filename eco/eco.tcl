@@ -30,8 +30,8 @@ foreach net [sta::find_all_clk_nets] {
 set_dont_touch [all_registers]
 
 # The router takes the existing wires as they are but moves them where a
-# neighbour needs the room, so the repairs leave every cell within 3 um of
-# a clock buffer or gate alone, to keep the clock wires where they are.
+# neighbour needs the room, so the repairs size no cell within 3 um of a
+# clock buffer or gate. Pads there may still be taken out.
 set clock_reach [expr {round(3 * $dbu)}]
 set clock_tiles [dict create]
 foreach net [sta::find_all_clk_nets] {
@@ -183,6 +183,149 @@ set cells_before $base_cells
 set nets_before  [net_states]
 
 # ---------------------------------------------------------------------------
+# Patched logic
+# ---------------------------------------------------------------------------
+# The edits come from eco/netlist_patch.py, which compares the patched RTL's
+# netlist with the base's. They add gates, move gate and register inputs
+# to other nets and name registers anew. The renaming waits for the end of
+# the stage, since every step here tells nets apart by their pins' names.
+set patch_cells   {}
+set patch_renames {}
+set patch_dropped [dict create]
+
+proc eco_patch_connect {inst_name pin net} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "eco: patch names a missing cell $inst_name or net for pin $pin"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $inst_name has no pin $pin"
+  }
+  # A register or clock gate is held against repair, not against the patch
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set before [$iterm getNet]
+  if {$before ne "NULL"} {
+    dict set ::patch_dropped [$before getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+# A gate that reads nets of an output port's fan-in stands among their
+# drivers, so that its wire does not slow the port.
+set patch_near [dict create]
+
+proc eco_patch_near {inst_name net_names} {
+  dict set ::patch_near $inst_name $net_names
+}
+
+proc eco_patch_rename {old_name new_name} {
+  if {[$::block findInst $old_name] eq "NULL"} {
+    error "eco: patch renames a missing register $old_name"
+  }
+  lappend ::patch_renames $old_name $new_name
+}
+
+source $env(ECO_EDITS)
+set patch_cells $eco_patch_cells
+
+# Gates whose outputs lost every load, and then their own fan-in
+set swept 0
+set pending [dict keys $patch_dropped]
+while {[llength $pending]} {
+  set name [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads} {
+    continue
+  }
+  if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$driver isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && ![$iterm isOutputSignal] && ![$input isSpecial]} {
+        lappend pending [$input getName]
+      }
+    }
+    odb::dbInst_destroy $driver
+    incr swept
+  }
+  odb::dbNet_destroy $net
+}
+
+# New gates start beside the driver of a port path's net that they read,
+# or else at the middle of the placed cells that they drive, or of all they
+# connect where they drive only new gates. The legalizer finds them a site
+# with the repeaters below.
+proc neighbours {inst outputs_only} {
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ($outputs_only && ![$iterm isOutputSignal])} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour isPlaced] && [$neighbour getPlacementStatus] ne "NONE"} {
+        lappend places [$neighbour getLocation]
+      }
+    }
+  }
+  return $places
+}
+
+# A copied gate is listed after the gates that drive it, so the list is
+# placed from its end and each gate finds its loads already in place.
+foreach inst [lreverse $patch_cells] {
+  set places {}
+  if {[dict exists $patch_near [$inst getName]]} {
+    foreach name [dict get $patch_near [$inst getName]] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] isPlaced]} {
+          lappend places [[$iterm getInst] getLocation]
+        }
+      }
+    }
+  }
+  if {![llength $places]} {
+    set places [neighbours $inst 1]
+  }
+  if {![llength $places]} {
+    set places [neighbours $inst 0]
+  }
+  set xs {}
+  set ys {}
+  foreach place $places {
+    lappend xs [lindex $place 0]
+    lappend ys [lindex $place 1]
+  }
+  if {![llength $xs]} {
+    error "eco: patch cell [$inst getName] connects to no placed cell"
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setPlacementStatus PLACED
+}
+puts "eco: patch added [llength $patch_cells] gates, removed $swept gates that lost their loads"
+
+# ---------------------------------------------------------------------------
 # West end column
 # ---------------------------------------------------------------------------
 # The column runs from the core's west edge to the south-west lane, and the
@@ -221,10 +364,10 @@ puts [format "eco: west end column %.3f to %.3f um, rows to %.3f um, spine %.3f 
 # Ingest pins
 # ---------------------------------------------------------------------------
 # Streams a, b and c from west to east, each with its data bits in order,
-# then last, valid and ready. Pins alternate between M5 and M7. Each layer
-# takes every fourth M5 or every third M7 track (0.192 um), so the pins
-# stand 0.096 um apart on their own tracks, a micron clear of the edge's
-# other pins.
+# then last, valid and ready. Pins alternate between M5 and M7. Each pin
+# goes 0.096 um past the one before and up to the next track of its own
+# layer, so they stand 0.128 um apart on average, a micron clear of the
+# edge's other pins.
 global_route -start_incremental
 
 set ingest_pins {}
@@ -425,7 +568,7 @@ proc trim_port_buffers {} {
         }
         set name [get_full_name $inst]
         set db_inst [sta::sta_to_db_inst $inst]
-        if {[$db_inst isDoNotTouch] || $name in $::repeaters || [near_clock $db_inst]} {
+        if {[$db_inst isDoNotTouch] || $name in $::repeaters} {
           continue
         }
         set output [[$db_inst findITerm Y] getNet]
@@ -549,13 +692,28 @@ source flow/common/check_supply.tcl
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
+# Registers of the patched RTL that took a base register's cell get their
+# own names before the parasitics and the netlist are written.
+set base_names [dict create]
+foreach {old_name new_name} $patch_renames {
+  [$block findInst $old_name] rename $new_name
+  dict set base_names $new_name $old_name
+}
+
 extract_for_timing
 source flow/common/stage_reports.tcl
 
 # Changed cells, fill aside, against the base
 set changes [open $stage_dir/changes.txt w]
 set counts [dict create added 0 removed 0 resized 0 moved 0]
+set after [dict create]
 dict for {name state} [cell_states] {
+  if {[dict exists $base_names $name]} {
+    set name [dict get $base_names $name]
+  }
+  dict set after $name $state
+}
+dict for {name state} $after {
   if {![dict exists $base_cells $name]} {
     puts $changes "added    $name [lindex $state 0]"
     dict incr counts added
@@ -571,7 +729,6 @@ dict for {name state} [cell_states] {
     dict incr counts moved
   }
 }
-set after [cell_states]
 dict for {name state} $base_cells {
   if {![dict exists $after $name]} {
     puts $changes "removed  $name [lindex $state 0]"

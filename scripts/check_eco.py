@@ -169,6 +169,38 @@ def read_def(path):
     return design
 
 
+def read_renamed(path):
+    """Base register and the register of the patched RTL that took its cell."""
+    renamed = []
+    for line in read_text(path, "register table").splitlines():
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            raise InputError(f"{path}: line not read: {line.strip()}")
+        renamed.append((words[0], words[1]))
+    return renamed
+
+
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def restore_names(design, renamed, path):
+    """Gives a register that took a base register's cell its base name, so
+    that the comparisons see the same cell, place, leaf and chain."""
+    for base_name, new_name in renamed:
+        old, new = def_name(base_name), def_name(new_name)
+        if new not in design["components"]:
+            raise InputError(f"{path}: register {new_name} not found")
+        if old in design["components"]:
+            raise InputError(f"{path}: {base_name} is still there beside {new_name}")
+        design["components"][old] = design["components"].pop(new)
+        for net, text in design["nets"].items():
+            if f"( {new} " in text:
+                design["nets"][net] = text.replace(f"( {new} ", f"( {old} ")
+
+
 def connections(text):
     """(instance, pin) pairs of a net statement, PIN for ports."""
     head = text.split(" + ", 1)[0]
@@ -423,11 +455,13 @@ def check_cells(report, base, eco, out):
     with open(out / "cells.txt", "w") as record:
         for change in changes:
             record.write("{:<8} {} {} {}\n".format(*change).rstrip() + "\n")
-    changed = len({name for kind, name, _, _ in changes if kind != "removed"})
+    # A removed cell changes the routed base as much as an added one, so it
+    # counts against the limit. A cell both resized and moved counts once.
+    changed = len({name for _kind, name, _, _ in changes})
     report.result("changed cells", changed <= CELL_LIMIT,
-                  f"{changed} top cells added, resized or moved (at most {CELL_LIMIT}): {counts['added']} added, "
-                  f"{counts['resized']} resized, {counts['moved']} moved; {counts['removed']} removed, listed "
-                  f"apart; fillers and decaps left out; list in {out / 'cells.txt'}")
+                  f"{changed} top cells added, removed, resized or moved (at most {CELL_LIMIT}): "
+                  f"{counts['added']} added, {counts['removed']} removed, {counts['resized']} resized, "
+                  f"{counts['moved']} moved; fillers and decaps left out; list in {out / 'cells.txt'}")
 
 
 # ---------------------------------------------------------------------------
@@ -662,6 +696,7 @@ def main():
     parser.add_argument("--base-gds")
     parser.add_argument("--eco-gds")
     parser.add_argument("--chains", help="chain report of the base")
+    parser.add_argument("--renamed", help="base registers whose cells serve registers of the patched RTL")
     parser.add_argument("--slow-libs", nargs="+", default=[])
     parser.add_argument("--fast-libs", nargs="+", default=[])
     parser.add_argument("--spef", nargs="+", type=pair, default=[], help="CORNER=PATH")
@@ -685,6 +720,8 @@ def main():
         try:
             directions = read_pin_directions(args.lef)
             base, eco = read_def(args.base_def), read_def(args.eco_def)
+            if args.renamed:
+                restore_names(eco, read_renamed(args.renamed), args.eco_def)
             designs = (base, eco, Netlist(base, directions), Netlist(eco, directions))
         except InputError as error:
             report.result("inputs", False, str(error))

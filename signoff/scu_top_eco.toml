@@ -2,10 +2,11 @@
 # scu_top_eco.toml: sign-off configuration of the top's ECO revision
 # ---------------------------------------------------------------------------
 include = "signoff/scu_top.limits.toml"
-design  = "designs/scu_top.json"
+design  = "$eco/eco_rtl/scu_top.json"
 
 # Folders of the routed base, the ECO and the lane; a saved copy may be
-# named with -D.
+# named with -D. make writes the patched RTL and its design description
+# into the ECO's folder (make eco-rtl).
 [vars]
 base = "build/flow/scu_top"
 eco  = "build/flow/scu_top_eco"
@@ -60,20 +61,23 @@ load_ff   = 4
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-# The ECO changes no function, so the base's synthesized netlist stays the
-# reference.
+# The patched RTL's netlist is the reference (make synth-eco).
 [files]
-synth = "$base/synth/scu_top.v"
+synth = "$eco/synth/scu_top.v"
 def   = "$eco/final/scu_top.def"
 gds   = "$eco/final/scu_top.gds"
 
-# The clock tree, the logic and the outline stay as the routed base left
-# them. Ingest pins move, and cells are added, resized, moved and removed
-# on the port paths, so placement, pins and the netlist are not frozen.
+# The clock tree and the outline stay as the routed base left them. Ingest
+# pins move, cells are added, resized, moved and removed on the port paths,
+# and the RTL patches change the logic, so placement, pins, the netlist and
+# the logic are not frozen. sent_q takes the cell, place and clock pin of
+# done_q, which its patch makes unneeded, so that sink changes its name
+# alone.
 [frozen]
 start  = "$base/final/scu_top.def"
-keep   = ["ports", "logic", "clock_tree", "outline"]
-reason = "the ECO moves the ingest pins to the south edge and repairs their paths on the routed base"
+keep   = ["ports", "clock_tree", "outline"]
+except = ["u_reduce.sent_q$_SDFF_PP0_", "u_reduce.done_q$_SDFF_PP0_"]
+reason = "the ECO moves the ingest pins to the south edge, applies the RTL patches of eco/ and repairs the port paths on the routed base"
 
 [[macro]]
 name  = "scu_lane"

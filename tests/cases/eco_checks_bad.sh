@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # eco_checks_bad.sh: every ECO limit check fails on its bad input
 # ---------------------------------------------------------------------------
-# Needs BASE_DEF, ECO_DEF, LEFS, CHAINS, BASE_STAMP, ECO_STAMP, LANE_VIEWS,
+# Needs BASE_DEF, ECO_DEF, LEFS, CHAINS, RENAMED, BASE_STAMP, ECO_STAMP, LANE_VIEWS,
 # SLOW_LIBS, ECO_SPEF, BASE_SPEF and OUT, as eco/eco.mk's test-eco-checks
 # sets them. Each case edits a copy of the ECO's final layout or of a lane
 # view with a file from tests/cases.
@@ -34,7 +34,7 @@ edited() {
   sed -f "tests/cases/$1.sed" "$2" > "$3" && ! cmp -s "$2" "$3"
 }
 
-check="scripts/check_eco.py --base-def $BASE_DEF --lef $LEFS --chains $CHAINS --out $OUT/work"
+check="scripts/check_eco.py --base-def $BASE_DEF --lef $LEFS --chains $CHAINS --renamed $RENAMED --out $OUT/work"
 views="--base-stamp $BASE_STAMP --eco-stamp $ECO_STAMP"
 
 # ---------------------------------------------------------------------------
