@@ -15,3 +15,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area u
 2026-12-26-top-signoff,2026-12-26,scu_top,fix,15.3,0.0,10.5,352 edges (free tracks),0,336519,"L3: 15 ps of setup in hand; whole run 6 failed drc (M7.W.2, 0.864 um straps) and levels"
 2026-12-26-top-signoff,2026-12-26,scu_top,fix,15.6,0.0,10.9,298 edges (free tracks),0,336534,"L4: M7 straps 0.576 um every 3.6 um; runs of their own pass slack, electrical, grid, power, ir, lvs, levels and drc; no whole run"
 2026-12-26-challenge-edge,2026-12-26,scu_top,fix,4.6,0.0,10.6,529 edges (free tracks),0,336338,"L5: reducer challenge edge (RTL change); whole run 9 SIGNOFF OPEN (size); top core_clk skew 72.8 ps and lane balance -41.0 ps at SS miss their targets"
+2026-12-26-clock-hold-closure,2026-12-26,scu_lane,fix,19.9,0.0,10.2,2 edges (free tracks),0,22215,"L6: estimates from the extraction rules, SRAM clocks on the tree, chains reordered by leaf; 1,067 hold buffers; skew 24.1 / 19.6 ps; whole run 4 SIGNOFF PASS"
+2026-12-26-clock-hold-closure,2026-12-26,scu_top,fix,19.5,0.0,11.7,741 edges (free tracks),0,335585,"L6: tree on the lanes' mean insertion, chains reordered by leaf; 2,653 hold buffers; skew 27.7 / 20.6 ps, balance +6.7 / +9.5 ps"

@@ -2,32 +2,32 @@ name,figure,value
 scu_lane,bench_lane_cycles,6426
 scu_lane,bench_lane_multipliers,2
 scu_lane,bench_spread_lane_cycles,50072
-scu_lane,cell_area_um2,9093.55
+scu_lane,cell_area_um2,8642.4
 scu_lane,core_area_um2,39597.6
 scu_lane,die_area_um2,40462.6
 scu_lane,excepted_endpoints,0
 scu_lane,exceptions,3
-scu_lane,hold_slack_ns,0.01284
+scu_lane,hold_slack_ns,0.010109
 scu_lane,period_ns,1
-scu_lane,power_mw,75.4398
-scu_lane,setup_slack_ns,0.060892
+scu_lane,power_mw,75.3547
+scu_lane,setup_slack_ns,0.027313
 scu_lane,synth_cells,47134
 scu_lane,timed_endpoints,71676
-scu_lane,wire_length_um,495639
+scu_lane,wire_length_um,524581
 scu_top,bench_lane_cycles,6426
 scu_top,bench_lane_multipliers,2
 scu_top,bench_spread_lane_cycles,50072
-scu_top,cell_area_um2,12227.7
+scu_top,cell_area_um2,11474
 scu_top,core_area_um2,455177
 scu_top,die_area_um2,459154
 scu_top,excepted_endpoints,294
 scu_top,exceptions,40
-scu_top,hold_slack_ns,0.009595
+scu_top,hold_slack_ns,0.011594
 scu_top,lane_multiplier_cycles,12852
 scu_top,max_delays_ns,1
 scu_top,period_ns,1
-scu_top,power_mw,612.448
-scu_top,setup_slack_ns,0.008589
-scu_top,synth_cells,55648
+scu_top,power_mw,611.634
+scu_top,setup_slack_ns,0.014551
+scu_top,synth_cells,56153
 scu_top,timed_endpoints,96387
-scu_top,wire_length_um,1.21326e+06
+scu_top,wire_length_um,1.23214e+06
