@@ -29,6 +29,9 @@ SYNTH_REF     = $(SYNTH_TOOL) ref --threads 4 $(addprefix --lib ,$(LIB_FILES) $(
 # PNR SCRIPT
 PNR          := $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit
 
+# $(call PNR_THREADS_OF,COUNT) SCRIPT: the same at a pinned thread count
+PNR_THREADS_OF = $(PNR_TOOL) -threads $(1) -no_init -exit
+
 # FLAT_TIMER SCRIPT: flat timing of the top with its lanes' netlists, a
 # mode and corner a session
 FLAT_TIMER   := $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit
