@@ -117,12 +117,16 @@ $(ECO)/eco/inputs.sha: $(ECO_BASE)/fix/fix.odb $(ECO_LANE_VIEWS) $(ECO)/patch/ed
 	@scripts/stamp.sh $@ $(ECO_BASE)/fix/fix.odb $(ECO_LANE_VIEWS) $(ECO)/patch/edits.tcl eco/eco.tcl $(ECO_SDC) \
 	  $(ROUTE_COMMON) flow/common/check_supply.tcl flow/scu_top/margins.tcl -- TWO_CORNERS=1 CLOCK_TREE=1
 
+# The stage's routes and repairs give the same layout only at the same
+# number of threads, so it is pinned to the count that its figures rest on.
+ECO_THREADS := 4
+
 $(ECO)/eco/eco.odb: $(ECO)/eco/inputs.sha
 	@echo "== scu_top ECO"
 	@rm -f $@
 	@LEVEL=scu_top STAGE_DIR=$(ECO)/eco PREVIOUS=$(ECO_BASE)/fix/fix.odb SDC_FILE=constraints/scu_top_eco.func.sdc \
 	  ECO_EDITS=$(ECO)/patch/edits.tcl $(ECO_LANE_ENV) TWO_CORNERS=1 CLOCK_TREE=1 \
-	  scripts/run_logged.sh $(ECO)/eco/eco.log $(PNR) eco/eco.tcl
+	  scripts/run_logged.sh $(ECO)/eco/eco.log $(call PNR_THREADS_OF,$(ECO_THREADS)) eco/eco.tcl
 
 # ---------------------------------------------------------------------------
 # Final layout: DEF, netlist, parasitics and GDS
@@ -194,13 +198,57 @@ scan-sim-eco: $(ECO)/final/scu_top.gds
 	  $(ECO_CHECKS)/scan/chains.txt $(ECO_LANE)/final/scu_lane.v $(ECO_LANE)/place/chains.txt
 
 # ---------------------------------------------------------------------------
+# Own checks of the ECO revision
+# ---------------------------------------------------------------------------
+# Reset from X on the patched RTL and on the ECO's netlist
+xprop-eco: $(ECO)/final/scu_top.gds
+	@echo "== scu_top ECO reset from X, patched RTL and netlist"
+	@status=0; \
+	BUILD=$(abspath $(ECO_CHECKS))/xprop_rtl SIM_RTL="$(SIM_RTL)" tests/xprop/run.sh rtl $(abspath $(ECO_RTL)) || status=1; \
+	BUILD=$(abspath $(ECO_CHECKS))/xprop_netlist SIM_GATE="$(SIM_GATE)" \
+	  tests/xprop/run.sh netlist $(ECO)/final/scu_top.v $(ECO_LANE)/final/scu_lane.v || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL  xprop-eco"; exit 1; fi; \
+	echo "PASS  xprop-eco"
+
+# Flat timing with the ECO's constraints, which set the final port budgets
+# that its sign-off run holds only to the base's. The folder of constraints
+# names each mode as the flat timing script expects.
+ECO_FLAT := build/flat-eco
+
+flat-timing-eco:
+	@echo "== ECO flat timing at the final budgets"
+	@mkdir -p $(ECO_FLAT)/constraints
+	@echo "source constraints/scu_top_eco.func.sdc" > $(ECO_FLAT)/constraints/scu_top.func.sdc
+	@for mode in shift capture; do echo "source constraints/scu_top.$$mode.sdc" > $(ECO_FLAT)/constraints/scu_top.$$mode.sdc; done
+	@FLAT_SDC_DIR=$(ECO_FLAT)/constraints FLAT_TIMER="$(FLAT_TIMER)" LIB_FILES_FF="$(LIB_FILES_FF)" \
+	  scripts/flat_timing.sh $(LANE_OUT) $(ECO_OUT) $(ECO_FLAT)
+
+# Clock, utilization, Vt and drop targets of the ECO's layout, with its
+# functional constraints
+check-targets-eco:
+	@echo "== targets of the ECO's final layout"
+	@scripts/check_targets.py --level scu_top --out $(TARGETS_DIR)/scu_top_eco \
+	  --def $(ECO)/final/scu_top.def --lef $(TARGET_LEFS) $(ECO_LANE)/views/scu_lane.lef \
+	  --slow-libs $(LIB_FILES) $(MACRO_LIB_FILES) $(ECO_LANE)/views/scu_lane_ss.lib \
+	  --fast-libs $(LIB_FILES_FF) $(MACRO_LIB_FILES) $(ECO_LANE)/views/scu_lane_ff.lib \
+	  --spef slow=$(call spef_of,$(ECO_OUT),SS,slow) fast=$(call spef_of,$(ECO_OUT),FF,fast) \
+	  --sdc func=constraints/scu_top_eco.func.sdc shift=constraints/scu_top.shift.sdc capture=constraints/scu_top.capture.sdc \
+	  --signoff $(ECO_OUT) --lane-signoff $(LANE_OUT) --lane-clocks $(TARGETS_DIR)/scu_lane/clocks.json
+
+.PHONY: xprop-eco flat-timing-eco check-targets-eco
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 signoff-eco: $(ECO)/final/scu_top.gds
 	signoff run signoff/scu_top_eco.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO) -D base=$(ECO_BASE) -D lane=$(ECO_LANE) \
 	  --out $(ECO_OUT)
 
-# The ECO's steps join make signoff once the ECO meets its budgets and
-# limits. On layout L6 the budgets are met, but the clock wires and the
-# cell count break their limits (specification, section 12.9), so make
-# signoff leaves them out.
+# make signoff runs these after the base's steps. The limit checks come
+# first, since the sign-off run reads the ECO's ports only at the base's
+# budgets.
+ECO_SIGNOFF_STEPS := check-eco test-eco-checks signoff-eco scan-sim-eco xprop-eco flat-timing-eco \
+                     check-targets-eco bench-targets-eco test-eco-rtl
+SIGNOFF_STEPS += $(ECO_SIGNOFF_STEPS)
+signoff: final-eco
+picture-final: $(ECO)/final/scu_top.png

@@ -29,44 +29,6 @@ foreach net [sta::find_all_clk_nets] {
 }
 set_dont_touch [all_registers]
 
-# The router takes the existing wires as they are but moves them where a
-# neighbour needs the room, so the repairs size no cell within 3 um of a
-# clock buffer or gate. Pads there may still be taken out.
-set clock_reach [expr {round(3 * $dbu)}]
-set clock_tiles [dict create]
-foreach net [sta::find_all_clk_nets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      set box [[$iterm getInst] getBBox]
-      set tile [list [expr {[$box xMin] / (10 * $dbu)}] [expr {[$box yMin] / (10 * $dbu)}]]
-      dict lappend clock_tiles $tile [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-
-proc near_clock {inst} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $::clock_reach}]
-  set y0 [expr {[$box yMin] - $::clock_reach}]
-  set x1 [expr {[$box xMax] + $::clock_reach}]
-  set y1 [expr {[$box yMax] + $::clock_reach}]
-  set step [expr {10 * $::dbu}]
-  for {set tx [expr {$x0 / $step - 1}]} {$tx <= $x1 / $step} {incr tx} {
-    for {set ty [expr {$y0 / $step - 1}]} {$ty <= $y1 / $step} {incr ty} {
-      if {![dict exists $::clock_tiles [list $tx $ty]]} {
-        continue
-      }
-      foreach other [dict get $::clock_tiles [list $tx $ty]] {
-        lassign $other u0 v0 u1 v1
-        if {$u0 < $x1 && $u1 > $x0 && $v0 < $y1 && $v1 > $y0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setDoNotTouch 1
@@ -168,7 +130,65 @@ proc route_changed {cells_before nets_before} {
   }
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
-  detailed_route -output_drc $::stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+  set held [hold_clock_wires]
+  detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  release_clock_wires $held
+
+  # The router's own count at its end reads each held clock net twice, as
+  # its wires and as their special copy, so the layout is checked again.
+  detailed_route -check_only -output_drc $::stage_dir/drc.rpt
+  set report [open $::stage_dir/drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if {$violations} {
+    error "eco: $violations routing violations left, see $::stage_dir/drc.rpt"
+  }
+}
+
+# The detailed router moves a routed net's wires where a neighbour needs the
+# room, whatever the wire's type or the net's flags. It never moves a special
+# net, so each clock net is made special for the route, with a copy of its
+# wires as special shapes, and its own wires are left as they were.
+proc hold_clock_wires {} {
+  set held {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach name $::clock_nets {
+    set net [$::block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set origin [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] \
+          [expr {[$box yMin] - [$origin yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  puts "eco: [llength $held] clock nets held as fixed shapes"
+  return $held
+}
+
+proc release_clock_wires {held} {
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
 }
 
 proc extract_for_timing {} {
@@ -192,6 +212,7 @@ set nets_before  [net_states]
 set patch_cells   {}
 set patch_renames {}
 set patch_dropped [dict create]
+set patch_pins    [dict create]
 
 proc eco_patch_connect {inst_name pin net} {
   set inst [$::block findInst $inst_name]
@@ -212,6 +233,7 @@ proc eco_patch_connect {inst_name pin net} {
   }
   $iterm connect $net
   $inst setDoNotTouch $held
+  dict set ::patch_pins [list $inst_name $pin] 1
 }
 
 # A gate that reads nets of an output port's fan-in stands among their
@@ -232,47 +254,8 @@ proc eco_patch_rename {old_name new_name} {
 source $env(ECO_EDITS)
 set patch_cells $eco_patch_cells
 
-# Gates whose outputs lost every load, and then their own fan-in
-set swept 0
-set pending [dict keys $patch_dropped]
-while {[llength $pending]} {
-  set name [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver ""
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads} {
-    continue
-  }
-  if {$driver ne ""} {
-    set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$driver isDoNotTouch]} {
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      set input [$iterm getNet]
-      if {$input ne "NULL" && ![$iterm isOutputSignal] && ![$input isSpecial]} {
-        lappend pending [$input getName]
-      }
-    }
-    odb::dbInst_destroy $driver
-    incr swept
-  }
-  odb::dbNet_destroy $net
-}
-
 # New gates start beside the driver of a port path's net that they read,
-# or else at the middle of the placed cells that they drive, or of all they
+# or else at the median of the placed cells that they drive, or of all they
 # connect where they drive only new gates. The legalizer finds them a site
 # with the repeaters below.
 proc neighbours {inst outputs_only} {
@@ -292,6 +275,15 @@ proc neighbours {inst outputs_only} {
   return $places
 }
 
+# The patched logic reaches across the die, from the reducer to the
+# merger. A gate goes to the median of the cells that it drives, so that it
+# stands where most of its loads are, and a mean between two far groups of
+# loads cannot leave it in neither.
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
 # A copied gate is listed after the gates that drive it, so the list is
 # placed from its end and each gate finds its loads already in place.
 foreach inst [lreverse $patch_cells] {
@@ -305,25 +297,253 @@ foreach inst [lreverse $patch_cells] {
       }
     }
   }
-  if {![llength $places]} {
-    set places [neighbours $inst 1]
-  }
-  if {![llength $places]} {
-    set places [neighbours $inst 0]
-  }
   set xs {}
   set ys {}
   foreach place $places {
     lappend xs [lindex $place 0]
     lappend ys [lindex $place 1]
   }
-  if {![llength $xs]} {
-    error "eco: patch cell [$inst getName] connects to no placed cell"
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  } else {
+    set places [neighbours $inst 1]
+    if {![llength $places]} {
+      set places [neighbours $inst 0]
+    }
+    if {![llength $places]} {
+      error "eco: patch cell [$inst getName] connects to no placed cell"
+    }
+    $inst setLocation [median [lmap place $places {lindex $place 0}]] [median [lmap place $places {lindex $place 1}]]
   }
-  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $inst setPlacementStatus PLACED
 }
-puts "eco: patch added [llength $patch_cells] gates, removed $swept gates that lost their loads"
+# A copied gate whose loads lie in two places far apart gets a copy beside
+# the far group, which reads the same signals. The base buffered those
+# signals across the die already, so the copy can read a buffered copy
+# of each near it (below), and the patch adds no wire across the die.
+set clone_reach [expr {round(150 * $dbu)}]
+set clones 0
+foreach inst $patch_cells {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set far {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output || ![[$iterm getInst] isPlaced]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] u v
+    if {abs($u - $x) + abs($v - $y) > $clone_reach} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far]} {
+    lassign [[[lindex $far 0] getInst] getLocation] u0 v0
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] u v
+      if {abs($u - $u0) + abs($v - $v0) <= $clone_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set name "[$inst getName]_copy[incr clones]"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_[[$output getMTerm] getName]"]
+    foreach iterm [$inst getITerms] {
+      set source [$iterm getNet]
+      if {$source eq "NULL" || [$source isSpecial] || $iterm eq $output} {
+        continue
+      }
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $source
+      dict set patch_pins [list $name [[$iterm getMTerm] getName]] 1
+    }
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    foreach iterm $group {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $load setDoNotTouch $held
+    }
+    $copy setLocation [median [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]] \
+      [median [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]]
+    $copy setPlacementStatus PLACED
+    lappend patch_cells $copy
+  }
+}
+puts "eco: $clones copies of patch gates beside far loads"
+set patch_names [lmap inst $patch_cells {$inst getName}]
+
+# The patch names a base signal by the net of its first driver. Where the
+# base buffered that net, a new or rewired pin reads instead the copy whose
+# driver stands nearest, so that the base's buffers keep their loads and no
+# new wire runs across the die beside them. Copies behind hold pads, and
+# copies that reach an output port, take no new load.
+proc reaches_port {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUFx* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [reaches_port $output]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A buffer never reads its own output, or a copy behind it
+proc buffered_copies {net reader} {
+  set copies [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || $inst eq $reader || [$inst isDoNotTouch] || [string match hold* [$inst getName]]
+          || ![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![reaches_port $output]} {
+        lappend copies $output
+        lappend pending $output
+      }
+    }
+  }
+  return $copies
+}
+
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {}
+}
+
+set retapped 0
+foreach key [dict keys $patch_pins] {
+  lassign $key inst_name pin
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set net   [$iterm getNet]
+  if {$net eq "NULL" || [string match eco_patch_* [$net getName]] || [reaches_port $net]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best $net
+  set best_distance ""
+  foreach copy [buffered_copies $net $inst] {
+    set place [driver_place $copy]
+    if {![llength $place]} {
+      continue
+    }
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  if {$best ne $net} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $best
+    $inst setDoNotTouch $held
+    dict set patch_dropped [$net getName] 1
+    incr retapped
+  }
+}
+puts "eco: $retapped patch pins read a nearer buffered copy of their signal"
+
+# Gates whose outputs lost every load stay in place with their inputs
+# connected, as in a metal-only ECO, and only their output nets go.
+# Removing them would change the routed base for no gain but their leakage.
+set swept 0
+foreach name [dict keys $patch_dropped] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || ($driver ne "" && ([[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
+                                    || [$driver isDoNotTouch]))} {
+    continue
+  }
+  if {$driver ne ""} {
+    incr swept
+  }
+  odb::dbNet_destroy $net
+}
+
+puts "eco: patch added [llength $patch_cells] gates, $swept gates lost their loads and stay"
+
+# Patch gates and their nets, as keys of a dictionary
+proc patch_objects {} {
+  set objects [dict create]
+  foreach name $::patch_names {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    dict set objects $name 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set objects net:[$net getName] 1
+      }
+    }
+  }
+  return $objects
+}
+
+# Holds every cell and net that is free and not named, and returns them
+proc hold_all_but {objects} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![$inst isDoNotTouch] && ![dict exists $objects [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $objects net:[$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
 
 # ---------------------------------------------------------------------------
 # West end column
@@ -449,6 +669,9 @@ foreach name $ingest_pins {
   if {[$bterm getIoType] eq "INPUT"} {
     set places [list $far $near]
   }
+  if {[string match *_tdata* $name]} {
+    set places [list [expr {min($spine_north / 2.0, $spine_south - $dbu) / $dbu}]]
+  }
   foreach y $places {
     lappend repeaters [get_full_name [insert_buffer -net [[$bterm getNet] getName] \
       -buffer_cell $repeater_cell -location [list $x $y] \
@@ -481,7 +704,7 @@ foreach name $ingest_pins {
     }
     set net [[$inst findITerm A] getNet]
   }
-  if {[[$inst getMaster] getName] ne $repeater_cell && ![$inst isDoNotTouch] && ![near_clock $inst]} {
+  if {[[$inst getMaster] getName] ne $repeater_cell && ![$inst isDoNotTouch]} {
     replace_cell [get_cells [get_full_name [sta::db_inst_to_sta $inst]]] $repeater_cell
   }
 }
@@ -549,15 +772,18 @@ proc net_span {net} {
 }
 
 # The base's hold repair padded the port paths for budgets that left room,
-# and at the final budgets the pads cost the setup. A buffer of a failing
-# port path goes where it drives at most two loads within 10 um and the
-# hold margin stays in hand without it. A buffer that drives a longer wire
-# stays, since its driver would be slower with that wire.
-proc trim_port_buffers {} {
+# and at the final budgets the pads cost the setup. The skid entries' pads
+# now also delay the patched load enables, while the ingest wire gives
+# their hold. A buffer of a failing path goes where it drives at most two
+# loads within 10 um and the hold margin stays in hand without it. A
+# buffer that drives a longer wire stays, since its driver would be slower
+# with that wire.
+proc trim_pads {} {
   set removed 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set candidates {}
-    foreach path_end [port_paths] {
+    foreach path_end [concat [port_paths] [find_timing_paths -path_delay max -group_path_count 10000 \
+                                             -endpoint_path_count 4 -slack_max 0]] {
       foreach pin [[$path_end path] pins] {
         if {[get_property $pin is_port]} {
           continue
@@ -568,7 +794,7 @@ proc trim_port_buffers {} {
         }
         set name [get_full_name $inst]
         set db_inst [sta::sta_to_db_inst $inst]
-        if {[$db_inst isDoNotTouch] || $name in $::repeaters} {
+        if {[$db_inst isDoNotTouch] || $name in $::repeaters || $name in $::patch_names} {
           continue
         }
         set output [[$db_inst findITerm Y] getNet]
@@ -609,11 +835,14 @@ proc trim_port_buffers {} {
   puts "eco: $removed buffers taken off the port paths"
 }
 
-# Holds every cell and net that no port path to be mended passes, and
+# Holds every cell and net that no port path to be mended, no failing path
+# and no patch gate passes, and
 # returns them, so that the repairs reach nothing else.
 proc hold_off_path {} {
-  set on_path [dict create]
-  foreach path_end [port_paths 1] {
+  set paths [port_paths 1]
+  lappend paths {*}[find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 4 -slack_max 0]
+  set on_path [patch_objects]
+  foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin is_port]} {
         set db_net [[$::block findBTerm [get_full_name $pin]] getNet]
@@ -627,20 +856,8 @@ proc hold_off_path {} {
       }
     }
   }
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {![$inst isDoNotTouch] && (![dict exists $on_path [$inst getName]] || [near_clock $inst])} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  foreach net [$::block getNets] {
-    if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $on_path net:[$net getName]]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  puts "eco: [dict size $on_path] cells and nets on port paths to mend, [llength $held] others held"
+  set held [hold_all_but $on_path]
+  puts "eco: [dict size $on_path] cells and nets on paths to mend, [llength $held] others held"
   return $held
 }
 
@@ -653,7 +870,7 @@ read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 global_route -start_incremental
-trim_port_buffers
+trim_pads
 place_changed $cells_before
 route_changed $cells_before $nets_before
 
@@ -663,11 +880,21 @@ set cells_before [cell_states]
 set nets_before  [net_states]
 global_route -start_incremental
 set held [hold_off_path]
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -skip_last_gasp
+repair_design
+# On extracted wires each call changes a few cells at a time for five
+# rounds, so it is called again while it gains.
+for {set call 0} {$call < 12} {incr call} {
+  set before [sta::worst_slack -max]
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  if {[sta::worst_slack -max] >= 0 || [sta::worst_slack -max] - $before < 1e-12} {
+    break
+  }
+}
 repair_timing -hold -hold_margin $port_hold_margin
 foreach object $held {
   $object setDoNotTouch 0
 }
+
 place_changed $cells_before
 route_changed $cells_before $nets_before
 
