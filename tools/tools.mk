@@ -46,4 +46,8 @@ PNR_STRICT   := $(PNR_TOOL) -threads $(PNR_THREADS) -no_init --no-guess -exit to
 # ---------------------------------------------------------------------------
 # EQUIV JOB, run in the job's own folder
 EQUIV        := $(EQUIV_TOOL) --config
+
+# ECO_EQUIV --golden NETLIST --eco NETLIST --lib LIBERTY... --out DIR: the ECO
+# netlist against the patched RTL's, register by register
+ECO_EQUIV    := EQUIV_CHECKER="$(EQUIV_TOOL) --threads 6 --wall 1800" $(PYTHON_EXE) tools/eco_equivalence.py
 EQUIV_JOB    := tools/eqcheck_job.yaml
