@@ -158,19 +158,22 @@ ECO_SPEF_FAST  ?= $(ECO)/final/scu_top.spef
 ECO_CHECK      := scripts/check_eco.py --base-def $(ECO_BASE)/final/scu_top.def --eco-def $(ECO)/final/scu_top.def \
                   --lef $(ECO_LEFS) --chains $(ECO_BASE)/place/chains.txt --renamed eco/registers.txt
 
+ECO_EQUIV_LIBS := $(LIB_FILES) $(MACRO_LIB_FILES) $(ECO_LANE)/views/scu_lane_ss.lib
+
 check-eco: $(ECO)/final/scu_top.gds $(ECO_BASE)/final/scu_top.gds
 	@echo "== ECO logic against the patched RTL's netlist"
 	@mkdir -p $(ECO_CHECKS)
-	@if $(PYTHON_EXE) $(ECO_PATCH) --check --base $(ECO)/final/scu_top.v > $(ECO_CHECKS)/logic.txt 2>&1; \
-	  then echo "PASS  logic          $$(head -n 1 $(ECO_CHECKS)/logic.txt)"; \
-	  else echo "FAIL  logic          $$(head -n 1 $(ECO_CHECKS)/logic.txt)"; exit 1; fi
-	@echo "== ECO limits and port budgets"
-	@$(ECO_CHECK) --out $(ECO_CHECKS) \
+	@status=0; \
+	$(ECO_EQUIV) --golden $(ECO)/synth/scu_top.v --eco $(ECO)/final/scu_top.v --lib $(ECO_EQUIV_LIBS) \
+	  --out $(ECO_CHECKS)/logic --points $(ECO_CHECKS)/logic_points.txt || status=1; \
+	echo "== ECO limits and port budgets"; \
+	$(ECO_CHECK) --out $(ECO_CHECKS) \
 	  --base-stamp $(ECO_BASE)/fix/inputs.sha --eco-stamp $(ECO)/eco/inputs.sha --lane-views $(ECO_LANE_VIEWS) \
 	  --base-gds $(ECO_BASE)/final/scu_top.gds --eco-gds $(ECO)/final/scu_top.gds \
 	  --slow-libs $(LIB_FILES) $(MACRO_LIB_FILES) $(ECO_LANE)/views/scu_lane_ss.lib \
 	  --fast-libs $(LIB_FILES_FF) $(MACRO_LIB_FILES) $(ECO_LANE)/views/scu_lane_ff.lib \
-	  --spef slow=$(ECO_SPEF_SLOW) fast=$(ECO_SPEF_FAST) --sdc constraints/scu_top_eco.func.sdc
+	  --spef slow=$(ECO_SPEF_SLOW) fast=$(ECO_SPEF_FAST) --sdc constraints/scu_top_eco.func.sdc || status=1; \
+	exit $$status
 
 # Each limit check must fail on its bad input in tests/cases, and the logic
 # check on the base's unpatched netlist.
@@ -178,11 +181,12 @@ test-eco-checks: $(ECO)/final/scu_top.gds $(ECO_BASE)/final/scu_top.gds
 	@echo "== ECO checks on bad inputs"
 	@mkdir -p $(ECO_CHECKS)/tests
 	@sed -f tests/cases/eco_logic_unpatched.sed $(ECO_BASE)/final/scu_top.v > $(ECO_CHECKS)/tests/unpatched.v
-	@if $(PYTHON_EXE) $(ECO_PATCH) --check --base $(ECO_CHECKS)/tests/unpatched.v > $(ECO_CHECKS)/tests/logic.txt 2>&1; \
-	  then echo "FAIL  eco_logic_unpatched: the logic check passed on the base's netlist"; exit 1; \
-	  elif grep -q "[1-9][0-9]* sinks differ" $(ECO_CHECKS)/tests/logic.txt; \
-	  then echo "PASS  eco_logic_unpatched: $$(grep -m1 'sinks differ' $(ECO_CHECKS)/tests/logic.txt)"; \
-	  else echo "FAIL  eco_logic_unpatched: failed without differing sinks"; exit 1; fi
+	@$(ECO_EQUIV) --golden $(ECO)/synth/scu_top.v --eco $(ECO_CHECKS)/tests/unpatched.v --lib $(ECO_EQUIV_LIBS) \
+	  --out $(ECO_CHECKS)/tests/logic --points $(ECO_CHECKS)/tests/logic_points.txt > $(ECO_CHECKS)/tests/logic.txt; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && [ -s $(ECO_CHECKS)/tests/logic_points.txt ]; \
+	  then echo "PASS  eco_logic_unpatched: $$(cat $(ECO_CHECKS)/tests/logic.txt)"; \
+	  else echo "FAIL  eco_logic_unpatched: the logic check gave exit $$status: $$(cat $(ECO_CHECKS)/tests/logic.txt)"; exit 1; fi
 	@BASE_DEF=$(ECO_BASE)/final/scu_top.def ECO_DEF=$(ECO)/final/scu_top.def LEFS="$(ECO_LEFS)" \
 	  CHAINS=$(ECO_BASE)/place/chains.txt RENAMED=eco/registers.txt BASE_STAMP=$(ECO_BASE)/fix/inputs.sha ECO_STAMP=$(ECO)/eco/inputs.sha \
 	  LANE_VIEWS="$(ECO_LANE_VIEWS)" SLOW_LIBS="$(LIB_FILES) $(MACRO_LIB_FILES) $(ECO_LANE)/views/scu_lane_ss.lib" \
