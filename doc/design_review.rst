@@ -247,12 +247,12 @@ yet.
    * - R3-1
      - At SS the ingest valid inputs have 303 to 318 ps from pin to register, and the path through the skid logic needs 350 to 360 ps. The trial on L5 measured -127.8 ps. The only repair named is an RTL change, which the stage rules out.
      - serious
-     - ``eco/skid_load.patch`` takes valid out of the skid entries' load enables. The stage copies the change into the routed base and rebuilds the count, ready and tlast registers so that valid picks their next state at the last gate. The sign-off configuration reads the patched RTL and netlist. On L6 the ingest inputs meet 500 ps with +17.8 ps at SS (specification, section 12.9).
+     - ``eco/skid_load.patch`` takes valid out of the skid entries' load enables. The stage copies the change into the routed base and rebuilds the count, ready and tlast registers so that valid picks their next state at the last gate. The sign-off configuration reads the patched RTL and netlist. On L6 the ingest inputs meet 500 ps with +17.5 ps at SS (specification, section 12.10).
      - make check-eco on L6 (run record "ECO revision on layout L6"); sign-off bench on the patched RTL
    * - R3-2
      - tr_eval_tready to the reducer's open_lane_q misses 650 ps by 54 ps before and after the trial. The steps left are hold and routing measures.
      - serious
-     - ``eco/eval_ready.patch`` registers the handshake in ``sent_q`` beside the pin, and the reducer treats the output register as empty in the next cycle, so the ports behave as before. On L6 the transcript inputs meet 650 ps with +16.3 ps at SS.
+     - ``eco/eval_ready.patch`` registers the handshake in ``sent_q`` beside the pin, and the reducer treats the output register as empty in the next cycle, so the ports behave as before. On L6 the transcript inputs meet 650 ps with +15.0 ps at SS (specification, section 12.10).
      - make check-eco on L6, make bench-targets-eco, make test-eco-rtl
    * - R3-3
      - The plan's clock slew target is at the typical corner. A tree built to 60 ps there reads 84 to 95 ps at SS.
@@ -267,8 +267,8 @@ yet.
    * - R3-5
      - A 3 um keep-out around every clock cell holds about half of the spine's cells and still leaves the register clock pins' access free to move.
      - moderate
-     - Open. Pads near clock cells may now be taken out, but the router still moves clock wires beside rerouted nets: 147 clock nets on L6, mostly around the reducer's patched logic. Routing the changed nets alone with the clock wiring held is not done yet.
-     - make check-eco on L6 (clock tree fails)
+     - The keep-out is gone. For each detailed route the stage makes every clock net special, with a copy of its wires as special shapes, which the router never moves, and checks the layout again afterwards (specification, section 12.2). On L6 no clock net, wire, cell, place or sink changes.
+     - make check-eco on L6 (clock tree passes); eco_clock_wire_moved in make test-eco-checks
    * - R3-6
      - The ECO's sign-off configuration holds the base budgets (550 and 400 ps), so it would pass a transcript path that misses 650 ps.
      - moderate
@@ -277,8 +277,8 @@ yet.
    * - R3-7
      - The trial's cell count does not add up (402 + 8 + 5 is 415, not 410), and the 883 removed cells are left out.
      - moderate
-     - Removed cells count against the limit and each cell counts once (a cell both resized and moved on L5 explains 410). On L6 the whole ECO, patches included, changes 2,148 cells, over the limit.
-     - make check-eco on L6 (changed cells fails)
+     - Removed cells count against the limit and each cell counts once (a cell both resized and moved on L5 explains 410). On L6 the whole ECO, patches and repair included, changes 1,734 cells: data bits take one repeater, and gates that lose their loads stay in place.
+     - make check-eco on L6 (changed cells passes)
    * - R3-8
      - With the top balanced on the lanes' mean insertion, a lane's port registers can sit 80 ps or more from the top's, and dn_* hold at FF would be about 25 ps short.
      - moderate
@@ -307,7 +307,7 @@ yet.
    * - R3-13
      - The SS to FF ratio of 2.5 for hold pads disagrees with the library (1.73 to 2.13), and the trial's transcript hold of +4.7 ps is under the stage's own 5 ps.
      - minor
-     - Partly closed. The ratio is given as 1.7 to 2.1 with the derate's reach stated (section 12.3). The stage still keeps 5 ps of hold on port paths, and on L6 the transcript inputs end at +1.9 ps of hold at FF.
+     - The ratio is given as 1.7 to 2.1 with the derate's reach stated (section 12.3). The stage keeps 5 ps of hold on port paths, and on L6 the transcript inputs end at +6.4 ps of hold at FF.
      - make check-eco on L6
    * - R3-14
      - Section 8 keeps a lockup-latch rule that never applies, since every chain has one clock, and does not say how links between leaves are closed.

@@ -898,24 +898,30 @@ On L5 and L6 the pins run from x = 2.30 um to x = 27.90 um.
 
 The merger's skid registers stand at the north side of the spine's west end,
 262 to 283 um above the south edge, so every ingest wire runs about 280 um
-north through the column. Each wire gets two BUFx12f repeaters in the
-column's rows, at one and two thirds of the way to the spine's north edge
-(95 and 190 um), so no piece is much longer than 95 um. The driver of each
-ready output in the spine drives the piece to the far repeater, so it is
-sized to BUFx12f too. No cell stands on a lane, and the channels stay plain.
-The pieces route on M3 to M7 in the column. With the platform's wire values
-(M5 0.019 kohm and 0.17 fF a micron) each piece and its repeater cost about
-40 ps at SS, 120 to 130 ps from pin to the first gate in the spine.
+north through the column. Each data bit gets one BUFx12f repeater in the
+column's rows, halfway to the spine's north edge (142 um). Each last, valid
+and ready wire gets two, at one and two thirds of the way (95 and 190 um),
+since their paths carry more logic behind the wire. No cell stands on a
+lane, and the channels stay plain. The pieces route on M3 to M7 in the
+column. With the platform's wire values (M5 0.019 kohm and 0.17 fF a
+micron) a 95 um piece and its repeater cost about 40 ps at SS, so 120 to
+130 ps lie between the pin and the first gate in the spine. A data bit with
+one repeater, driven by the port's BUFx4, takes about 10 ps more by the same
+estimate, and on L6
+that left the data inputs 15 to 20 ps inside the budget while saving 192
+cells. The driver of each ready output in the spine drives the piece to the
+far repeater, so it is sized to BUFx12f too.
 
 The pins' old wires and the wires of every changed net are removed, and an
 incremental global route and the detailed router lay them again. A step
 that would remove the wires of a clock net stops the stage. The router
-keeps the other wires but moves them where a neighbour needs the room. In
-a trial that changed cells beside the core clock's root buffer it moved the
-pin access of the root net by 0.14 um, so the repairs size no cell within
-3 um of a clock buffer or gate. That does not keep the clock wires in
-place: on L6 the router changed the wires of 147 clock nets beside the
-nets that the RTL changes route again (section 12.9).
+moves the wires of a routed net where a neighbour needs the room, whatever
+the net's flags or the wire's type, but it never moves a special net. For
+each detailed route the stage therefore makes every clock net special,
+with a copy of its wires as special shapes, and turns it back afterwards
+with its own wires untouched. The router's count at the end of the route
+reads those nets twice, as wires and as their copy, so the stage checks the
+layout again once they are back and stops at any violation.
 
 12.3 Budgets
 ------------
@@ -965,19 +971,22 @@ and 176 ps on the transcript inputs.
 12.4 Repair
 -----------
 
-The stage repairs the port paths alone, with every other cell and net held,
-so that paths the ECO does not reach keep their cells. It first takes out
-the pad buffers of the failing port paths that drive at most two loads
-within 10 um, where 5 ps of hold stays in hand at FF. It then sizes and
-buffers the failing port paths against the budgets with the top's setup
-margin of 15 ps added, and repairs their
-hold. Cells within 3 um of a clock buffer or gate are held against sizing
-(section 12.2), but their pads may be taken out. Apart from the edits of
-section 12.5, no logic is rebuilt, no register is copied and no register,
-clock buffer or lane is sized or moved. The port paths keep 5 ps of hold in
-hand in place of the flow's 10 ps. By the library's ratio of section 12.3
-the window on the transcript inputs is about 40 ps, wider than one pad
-step, so the flow's 10 ps would fit as well.
+The stage repairs the port paths, the paths that the patched logic breaks
+and the patch's own gates, with every other cell and net held, so that
+paths the ECO does not reach keep their cells. It first takes out the pad
+buffers of failing paths that drive at most two loads within 10 um, where
+5 ps of hold stays in hand at FF. At the skid entries these pads now delay
+the patched load enables as well, while the 280 um ingest wire gives their
+hold. It then mends slew and load limits, sizes and buffers the failing
+paths against the budgets with the top's setup margin of 15 ps added on the
+port paths, and repairs their hold. On extracted wires one call of the
+setup repair changes a few cells at a time for five rounds, so it is called
+again while it gains (three calls on L6). Apart from the edits of section
+12.5, no logic is rebuilt, no register is copied and no register, clock
+buffer, clock gate or lane is sized or moved. The port paths keep 5 ps of
+hold in hand in place of the flow's 10 ps. By the library's ratio of
+section 12.3 the window on the transcript inputs is about 40 ps, wider
+than one pad step, so the flow's 10 ps would fit as well.
 
 12.5 RTL changes
 ----------------
@@ -1023,9 +1032,29 @@ patched netlist's gates are copied where not. The logic behind
 The count, ready and tlast registers of each stream are rebuilt as two
 copies of their logic, for valid low and for valid high, which valid picks
 at an AO22 in front of each register, because synthesis left valid six
-gates deep there. Gates left without a load are removed. ``sent_q`` takes
-the cell of ``done_q`` (``eco/registers.txt``), so it keeps that cell's
-place, clock leaf and scan chain position, and the ECO adds no flop.
+gates deep there. ``sent_q`` takes the cell of ``done_q`` (``eco/registers.txt``), so it
+keeps that cell's place, clock leaf and scan chain position, and the ECO
+adds no flop.
+
+The patched logic is not local. The reducer's stall passes along the spine
+from the output register to every node's clock gate, 550 um, and the
+controller at the west end reads the reducer's registers 860 um away. The
+stage therefore places and connects the copied gates by three rules.
+
+- A copied gate goes to the median of the cells that it drives. The mean
+  of two far groups of loads left gates halfway between them, driving wires
+  of 145 fF.
+- A copied gate whose loads include a group more than 150 um away gets a
+  copy of its own beside that group, reading the same signals.
+- A new or rewired pin that reads a base signal reads the buffered copy of
+  that signal whose driver stands nearest, so that the base's buffers keep
+  their loads and no new wire runs across the die beside them. Copies
+  behind hold pads, copies that reach an output port, and the pin's own
+  output take no new load.
+
+Gates that the patch leaves without a load stay in place with their inputs
+connected, as in a metal-only ECO, and only their output nets are removed.
+Removing them would change the routed base for no gain but their leakage.
 
 New gates must not slow the output ports. A gate output that reaches an
 output port through buffers and inverters takes no new load, and a copy of
@@ -1060,10 +1089,10 @@ chain.
 Limit                      Held by                                      Measured by
 =========================  ===========================================  ==============================================
 Clock tree frozen          holding the clock nets, the cells that       tracing the clock network from ``core_clk``
-                           drive them, the registers, the lanes and     and ``ring_clk`` in both DEFs and comparing
-                           the sizes of cells within 3 um of a clock    nets, wires, cells, places and sinks, and by
-                           cell, and stopping at any step that would    sign-off's frozen ``clock_tree``
-                           route a clock net again
+                           drive them, the registers and the lanes,     and ``ring_clk`` in both DEFs and comparing
+                           making the clock nets special in each        nets, wires, cells, places and sinks, and by
+                           detailed route, and stopping at any step     sign-off's frozen ``clock_tree``
+                           that would route a clock net again
 Lane masters untouched     holding the lanes and reading the lane's     comparing each lane's place and orientation,
                            views from the base's folders                the lane's LEF, SS and FF views with the
                                                                         hashes that the base's last stage and the
@@ -1170,3 +1199,43 @@ Every port group now meets its final budget at SS and FF. The stage still
 breaks two of its limits: the router moves clock wires beside the nets
 that it routes again, and the cell count exceeds 2,000 once removed cells
 are counted. The ECO revision is therefore not yet ready for sign-off.
+
+12.10 ECO closure on layout L6
+------------------------------
+
+The stage as described in sections 12.2 to 12.5 ran on layout L6 at 4
+threads, and ``make check-eco`` measured the results given in the table
+below (setup and hold slack in ps). The run record "ECO closure on layout
+L6" has the details.
+
+=======================================  ==================================
+Figure                                   ECO on L6
+=======================================  ==================================
+Ingest inputs at 500 ps, SS              +17.5 / +52.7
+Ingest ready at 500 ps, SS               +82.6 / +297.9
+Ingest inputs and ready at FF            +209.9 / +23.8, +214.5 / +192.5
+Transcript inputs at 650 ps, SS          +15.0 / +44.0
+Transcript outputs at 650 ps, SS         +62.3 / +130.4
+Transcript inputs and outputs at FF      +161.3 / +6.4, +198.0 / +56.8
+Whole top, the stage's own timing        setup +11.8, hold +6.1
+Top cells added, removed, resized or     1,734: 868 added, 715 removed,
+moved                                    112 resized, 69 moved
+Clock tree                               nets, wires, cells, places and
+                                         sinks unchanged
+Lanes                                    unchanged in place, views and GDS
+Scan chains                              no new flop, top chains at most
+                                         638 flops
+=======================================  ==================================
+
+The layout holds every limit and meets the final budgets. Its logic does
+not match the patched RTL. Sign-off's equivalence check finds 240 of 14,557
+registers whose next state differs from the patched netlist's (the ingest
+skid entries and counts among them), and the reset-from-X simulation of
+the ECO netlist ends with a kind error on the ingest streams, while the
+patched netlist itself passes it. ``eco/netlist_patch.py`` matches the two
+netlists by random signatures, and functions that differ only where many
+signals take one value at once share their signatures. Stricter rules were
+tried on copies: counting only signatures with enough ones and zeros found
+602 differing sinks, and patterns biased towards 0 and 1 found 904, but
+the simulation still failed with both. The patch needs a match that is
+proved, not sampled, before the ECO revision can be signed off.
