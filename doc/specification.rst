@@ -1227,8 +1227,9 @@ Scan chains                              no new flop, top chains at most
                                          638 flops
 =======================================  ==================================
 
-The layout holds every limit and meets the final budgets. Its logic does
-not match the patched RTL. Sign-off's equivalence check finds 240 of 14,557
+The layout holds every limit and meets the final budgets, and sign-off's
+routing, DRC, LVS, frozen and timing checks pass on it. Its logic does not
+match the patched RTL. Sign-off's equivalence check finds 240 of 14,557
 registers whose next state differs from the patched netlist's (the ingest
 skid entries and counts among them), and the reset-from-X simulation of
 the ECO netlist ends with a kind error on the ingest streams, while the
