@@ -49,5 +49,9 @@ EQUIV        := $(EQUIV_TOOL) --config
 
 # ECO_EQUIV --golden NETLIST --eco NETLIST --lib LIBERTY... --out DIR: the ECO
 # netlist against the patched RTL's, register by register
-ECO_EQUIV    := EQUIV_CHECKER="$(EQUIV_TOOL) --threads 6 --wall 1800" $(PYTHON_EXE) tools/eco_equivalence.py
+ECO_EQUIV    := EQUIV_CHECKER="$(EQUIV_TOOL) --config" $(PYTHON_EXE) tools/eco_equivalence.py
 EQUIV_JOB    := tools/eqcheck_job.yaml
+
+# SAT_SOLVER F.cnf PROOF: the equivalence checker's solver alone, which
+# exits 10 with a solution and 20 with a proof that there is none
+SAT_SOLVER   := $(EQUIV_TOOL) sat
