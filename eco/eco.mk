@@ -97,11 +97,12 @@ ECO_LATE       := 'in_*_tvalid' 'in_*_tlast' tr_eval_tready
 ECO_REBUILT    := 'u_ingest.g_buffer*.u_buffer.count_q*' 'u_ingest.g_buffer*.u_buffer.ready_q*' \
                   'u_ingest.g_buffer*.u_buffer.last_held_q*'
 ECO_PATCH_LEFS := $(CELL_LEF_FILES) $(ECO_LANE)/views/scu_lane.lef
-ECO_PATCH      := eco/netlist_patch.py --lef $(ECO_PATCH_LEFS) --lib $(LIB_FILES) --new $(ECO)/synth/scu_top.v
+ECO_PATCH      := eco/netlist_patch.py --lef $(ECO_PATCH_LEFS) --lib $(LIB_FILES) --new $(ECO)/synth/scu_top.v \
+                  --sat "$(SAT_SOLVER)"
 
 $(ECO)/patch/inputs.sha: $(ECO)/synth/scu_top.v FORCE
 	@scripts/stamp.sh $@ $(ECO)/synth/scu_top.v $(ECO_BASE)/fix/scu_top.v eco/netlist_patch.py eco/registers.txt \
-	  $(ECO_PATCH_LEFS)
+	  $(ECO_PATCH_LEFS) -- SAT_SOLVER="$(SAT_SOLVER)"
 
 $(ECO)/patch/edits.tcl: $(ECO)/patch/inputs.sha
 	@echo "== scu_top ECO logic edits"
@@ -109,6 +110,26 @@ $(ECO)/patch/edits.tcl: $(ECO)/patch/inputs.sha
 	  --renamed eco/registers.txt --late $(ECO_LATE) --rebuild $(ECO_REBUILT) --split 'in_*_tvalid' --out $@.part
 	@mv $@.part $@
 	@tail -n 1 $(ECO)/patch/patch.log
+
+# The patch's proofs on small netlists under tests/eco_patch: a base that
+# builds the same function another way must match, and one that differs
+# from the new netlist in 1 of 65,536 input values, which the random
+# signatures do not show, must not.
+ECO_PATCH_TEST := $(PYTHON_EXE) eco/netlist_patch.py --check --lef $(CELL_LEF_FILES) --lib $(LIB_FILES) \
+                  --sat "$(SAT_SOLVER)" --new tests/eco_patch/new.v
+
+test-eco-patch:
+	@echo "== ECO logic edits: proofs of signature matches"
+	@$(ECO_PATCH_TEST) --base tests/eco_patch/base_restructured.v \
+	  && echo "PASS  the restructured base matches" \
+	  || { echo "FAIL  the restructured base, equal in function, does not match"; exit 1; }
+	@if $(ECO_PATCH_TEST) --base tests/eco_patch/base_rare.v; then \
+	  echo "FAIL  a base that differs in one of 65,536 cases matched"; exit 1; \
+	else \
+	  echo "PASS  a base that differs in one of 65,536 cases does not match"; \
+	fi
+
+.PHONY: test-eco-patch
 
 # ---------------------------------------------------------------------------
 # ECO stage

@@ -11,7 +11,11 @@ structure: a gate of the new netlist matches a base gate of the same
 function (drive strength and Vt aside) whose inputs carry the matched
 signals, seen through buffers and inverter pairs. Where the layout's repair
 rebuilt a gate, signatures from a random simulation of both netlists, from
-the same register values, match the signals instead. Every register input,
+the same register values, propose a match, and a SAT solver (--sat) must
+prove it before it is taken: the two signals are encoded back to register
+outputs, ports and signals already matched, and the solver must find no
+values for which they differ. A match that is not proved is not taken.
+Every register input,
 clock-gate enable, lane input and output port whose signal does not match
 is mended, reusing the base gate that drove it where all of that gate's
 loads want the same change, and copying the new netlist's gates where not.
@@ -28,9 +32,13 @@ of an output port's fan-in is placed beside that net's driver.
 import argparse
 import fnmatch
 import gzip
+import os
 import random
 import re
+import shlex
+import subprocess
 import sys
+import tempfile
 import threading
 from collections import defaultdict
 
@@ -262,26 +270,202 @@ def key(netlist, inst, pin, signals):
 
 
 # ---------------------------------------------------------------------------
+# Proofs of matches
+# ---------------------------------------------------------------------------
+def truth_table(functions, cell, pin):
+    """Input names and output column of one cell pin, over all input values."""
+    names, evaluate = functions[cell][pin]
+    count = len(names)
+    rows = 1 << count
+    mask = (1 << rows) - 1
+    columns = []
+    for index in range(count):
+        column = 0
+        for row in range(rows):
+            if row >> index & 1:
+                column |= 1 << row
+        columns.append(column)
+    column = evaluate(mask, *columns) if names else evaluate(mask, 0)
+    return names, [column >> row & 1 for row in range(rows)]
+
+
+class Cnf:
+    """Clauses in DIMACS form, with one variable held true for constants."""
+
+    def __init__(self):
+        self.count = 1
+        self.clauses = [[1]]
+        self.keys = {}
+
+    TRUE = 1
+
+    def variable(self, name=None):
+        if name is not None and name in self.keys:
+            return self.keys[name]
+        self.count += 1
+        if name is not None:
+            self.keys[name] = self.count
+        return self.count
+
+    def add(self, literals):
+        clause = sorted(set(literals))
+        if any(-literal in clause for literal in clause):
+            return
+        self.clauses.append(clause)
+
+    def text(self):
+        lines = [f"p cnf {self.count} {len(self.clauses)}"]
+        lines.extend(" ".join(map(str, clause)) + " 0" for clause in self.clauses)
+        return "\n".join(lines) + "\n"
+
+
+class Prover:
+    """Proves that a signal of the new netlist equals one of the base.
+
+    Both signals are encoded as clauses back to register outputs, block
+    outputs and ports, which the two netlists share by name, and back to
+    signals already matched, which each side reads as the one variable of
+    the matched base net. The solver is asked for values under which the
+    two differ: the match is proved only when it shows that there are none.
+    Treating matched signals as free values can only lose proofs, never
+    make a false one."""
+
+    def __init__(self, patch, functions, command, limit=20000, timeout=60):
+        self.patch = patch
+        self.functions = functions
+        self.command = shlex.split(command)
+        self.limit = limit
+        self.timeout = timeout
+        self.tables = {}
+        self.folder = tempfile.mkdtemp(prefix="netlist_patch_")
+        self.counts = defaultdict(int)
+
+    def table(self, cell, pin):
+        if (cell, pin) not in self.tables:
+            self.tables[(cell, pin)] = truth_table(self.functions, cell, pin)
+        return self.tables[(cell, pin)]
+
+    def gate(self, cnf, netlist, inst, pin, inputs):
+        names, column = self.table(netlist.cells[inst], pin)
+        literals = [inputs(netlist.pins[inst][name]) if name in netlist.pins[inst] else -Cnf.TRUE
+                    for name in names]
+        output = cnf.variable()
+        for row, value in enumerate(column):
+            clause = [-literal if row >> index & 1 else literal for index, literal in enumerate(literals)]
+            clause.append(output if value else -output)
+            cnf.add(clause)
+        return output
+
+    def prove(self, new_net, base_net):
+        """True when proved. Matched signals are tried as cuts first, since
+        that keeps the clauses small; where the solver then finds values,
+        they may be values that the cut signals cannot take together, so the
+        cones are encoded again back to registers and ports alone."""
+        code = self.solve(new_net, base_net, cuts=True)
+        if code == 10:
+            code = self.solve(new_net, base_net, cuts=False)
+        if code == 20:
+            self.counts["proved"] += 1
+            return True
+        self.counts["refuted" if code == 10 else "no answer" if code is None else "too large"] += 1
+        return False
+
+    def solve(self, new_net, base_net, cuts):
+        patch = self.patch
+        new, base = patch.new, patch.base
+        cnf = Cnf()
+        gates = [0]
+
+        def constant(net):
+            return {"1'b0": -Cnf.TRUE, "1'b1": Cnf.TRUE}.get(net)
+
+        def encode(netlist, net, cut, memo, side, top=False):
+            found = memo.get(net)
+            if found is not None:
+                return found
+            literal = constant(net)
+            if literal is None and not top:
+                literal = cut(net)
+            if literal is None:
+                inst, pin = netlist.driver.get(net, (None, None))
+                if inst is None or inst == "PORT" or not netlist.is_gate(inst):
+                    literal = cnf.variable((side, "leaf", net))
+                else:
+                    gates[0] += 1
+                    if gates[0] > self.limit:
+                        raise OverflowError
+                    literal = self.gate(cnf, netlist, inst, pin,
+                                        lambda other: encode(netlist, other, cut, memo, side))
+            memo[net] = literal
+            return literal
+
+        def leaf(netlist, net):
+            inst, _pin = netlist.driver.get(net, (None, None))
+            return inst is None or inst == "PORT" or not netlist.is_gate(inst)
+
+        def new_cut(net):
+            if not cuts and not leaf(new, net):
+                return None
+            matched = patch.match.get(new.root(net))
+            return cnf.variable(("net", matched)) if matched is not None else None
+
+        def base_cut(net):
+            if cuts:
+                for candidate in (net, base.root(net)):
+                    if candidate in patch.partners:
+                        return cnf.variable(("net", candidate))
+            if leaf(base, net):
+                return cnf.variable(("net", net))
+            return None
+
+        try:
+            left = encode(new, new_net, new_cut, {}, "new", top=True)
+            right = encode(base, base_net, base_cut, {}, "base", top=True)
+        except (OverflowError, RecursionError):
+            return "large"
+        cnf.add([left, right])
+        cnf.add([-left, -right])
+        path = os.path.join(self.folder, "miter.cnf")
+        with open(path, "w") as handle:
+            handle.write(cnf.text())
+        self.counts["solver calls"] += 1
+        if self.counts["solver calls"] % 5000 == 0:
+            print(f"netlist_patch: {self.summary()}", file=sys.stderr, flush=True)
+        try:
+            result = subprocess.run(self.command + [path, os.devnull], stdout=subprocess.DEVNULL,
+                                    stderr=subprocess.DEVNULL, timeout=self.timeout)
+        except subprocess.TimeoutExpired:
+            return None
+        return result.returncode if result.returncode in (10, 20) else None
+
+    def summary(self):
+        return ", ".join(f"{count} {what}" for what, count in sorted(self.counts.items())) or "none asked"
+
+
+# ---------------------------------------------------------------------------
 # Matching
 # ---------------------------------------------------------------------------
 class Patch:
-    def __init__(self, new, base, renamed, functions, width=2048):
+    def __init__(self, new, base, renamed, functions, sat, width=2048, tries=4):
         self.new = new
         self.base = base
         self.renamed = renamed                 # new register name -> base name
         self.match = {}                        # new root net -> base root net
+        self.partners = set()                  # base nets that a match names
+        self.prover = Prover(self, functions, sat)
+        self.tries = tries
 
-        # Random simulation of both netlists from the same register values.
-        # A signal whose value is nearly constant is matched by structure
-        # alone, since its signature says little.
+        # Random simulation of both netlists from the same register values
+        # proposes matches. A signal whose value is nearly constant is
+        # matched by structure alone, since its signature proposes too many.
         new.seed_names = dict(renamed)
         seeds = {}
         new.simulate(functions, seeds, width)
         base.simulate(functions, seeds, width)
-        self.by_value = {}
+        self.by_value = defaultdict(list)
         for net, value in base.values.items():
-            if net == base.root(net):
-                self.by_value.setdefault(value, net)
+            if net == base.root(net) and len(self.by_value[value]) < tries:
+                self.by_value[value].append(net)
         self.least = width // 64
         self.width = width
         self.index = defaultdict(list)
@@ -300,14 +484,18 @@ class Patch:
     def base_name(self, inst):
         return self.renamed.get(inst, inst)
 
+    def take(self, net, base_net):
+        self.match[net] = base_net
+        self.partners.add(base_net)
+
     def seed(self):
-        self.match["1'b0"] = "1'b0"
-        self.match["1'b1"] = "1'b1"
+        self.take("1'b0", "1'b0")
+        self.take("1'b1", "1'b1")
         for port, direction in self.new.ports.items():
             if direction == "input":
                 if port not in self.base.ports:
                     raise SystemExit(f"port {port} is not in the base")
-                self.match[port] = port
+                self.take(port, port)
         for inst, cell in self.new.cells.items():
             if self.new.is_gate(inst):
                 continue
@@ -316,7 +504,7 @@ class Patch:
                 raise SystemExit(f"register or block {inst} has no base cell of that name")
             for pin, net in self.new.outputs(inst).items():
                 if pin in self.base.pins[base_inst]:
-                    self.match[net] = self.base.pins[base_inst][pin]
+                    self.take(net, self.base.pins[base_inst][pin])
 
     def visit(self, inst):
         if inst in self.done:
@@ -336,12 +524,15 @@ class Patch:
             if all(signal is not None for signal in signals.values()):
                 found = self.index.get(key(self.new, inst, pin, signals))
             if found:
-                self.match[net] = found[0]
+                self.take(net, found[0])
                 continue
             value = self.new.values.get(net)
             ones = bin(value).count("1") if value is not None else 0
-            if self.least <= ones <= self.width - self.least and value in self.by_value:
-                self.match[net] = self.by_value[value]
+            if self.least <= ones <= self.width - self.least:
+                for candidate in self.by_value.get(value, []):
+                    if self.prover.prove(net, candidate):
+                        self.take(net, candidate)
+                        break
 
     def sinks(self):
         """(new net, base instance, base pin) of every register, block and port input."""
@@ -369,7 +560,8 @@ class Patch:
             have = self.base_net(inst, pin)
             if have is not None and want is not None and self.base.root(have) == self.base.root(want):
                 continue
-            if have is not None and self.base.values.get(self.base.root(have)) == self.new.values.get(self.new.root(net)):
+            if (have is not None and self.base.values.get(self.base.root(have)) == self.new.values.get(self.new.root(net))
+                    and self.prover.prove(self.new.root(net), self.base.root(have))):
                 continue
             faults.append((net, inst, pin))
         return faults
@@ -748,6 +940,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files that give the cells' functions")
     parser.add_argument("--renamed", help="base register and the new register that takes its cell")
+    parser.add_argument("--sat", required=True,
+                        help="SAT solver command, called as CMD FILE.cnf PROOF; exit 10 satisfiable, 20 unsatisfiable")
     parser.add_argument("--out", help="odb edits to write")
     parser.add_argument("--check", action="store_true", help="fail unless every sink already matches")
     parser.add_argument("--rebuild", nargs="*", default=[], help="registers whose inputs are rebuilt all the same")
@@ -763,10 +957,11 @@ def main():
     renamed = read_renamed(args.renamed)
     if args.check:
         renamed = {}
-    patch = Patch(new, base, renamed, functions)
+    patch = Patch(new, base, renamed, functions, args.sat)
     patch.faults = patch.mismatches()
     print(f"netlist_patch: {len(patch.match)} of the new netlist's signals matched, "
           f"{len(patch.faults)} sinks differ")
+    print(f"netlist_patch: proofs of signature matches: {patch.prover.summary()}")
     for net, inst, pin in patch.faults[:20]:
         print(f"  differs: {inst}/{pin}")
     if args.check:

@@ -81,6 +81,9 @@ step xprop make xprop-rtl
 # Synthesis, the lane through placement, flow checks and equivalence
 step flow make ci-flow
 
+# The ECO's logic edits: a proof must confirm each signature match
+step eco-patch make test-eco-patch
+
 # Scan shift through the placed lane's chains
 step lane-scan make scan-sim-lane SCAN_LANE_NETLIST=build/flow/scu_lane/place/place.v
 
@@ -101,7 +104,7 @@ cat "$out/top-function.steps"
 passed=0
 failed=0
 for name in model lane-function top-function unit-top bench-targets bench-targets-faults proofs \
-            xprop flow lane-scan lane-early top-synth top-early; do
+            xprop flow eco-patch lane-scan lane-early top-synth top-early; do
   if [ "$(cat "$out/$name.result" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
   else

@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------------------
+// base_restructured.v: the function of new.v, with its AND tree built from NAND4
+// and NOR4, so that only a proof can match it
+// ---------------------------------------------------------------------------
+module t (clk, a, out);
+  input clk;
+  input [16:0] a;
+  output out;
+  wire r0, r1, r2, r3, r, d, q;
+  NAND4xp25_ASAP7_75t_R g0 (.A(a[1]), .B(a[2]), .C(a[3]), .D(a[4]), .Y(r0));
+  NAND4xp25_ASAP7_75t_R g1 (.A(a[5]), .B(a[6]), .C(a[7]), .D(a[8]), .Y(r1));
+  NAND4xp25_ASAP7_75t_R g2 (.A(a[9]), .B(a[10]), .C(a[11]), .D(a[12]), .Y(r2));
+  NAND4xp25_ASAP7_75t_R g3 (.A(a[13]), .B(a[14]), .C(a[15]), .D(a[16]), .Y(r3));
+  NOR4xp25_ASAP7_75t_R g4 (.A(r0), .B(r1), .C(r2), .D(r3), .Y(r));
+  XOR2xp5_ASAP7_75t_R x (.A(r), .B(a[0]), .Y(d));
+  DFFHQNx1_ASAP7_75t_R q_reg (.CLK(clk), .D(d), .QN(q));
+  BUFx2_ASAP7_75t_R o (.A(q), .Y(out));
+endmodule
