@@ -130,29 +130,55 @@ proc route_changed {cells_before nets_before} {
   }
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
-  set held [hold_clock_wires]
-  detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-  release_clock_wires $held
-
   # The router's own count at its end reads each held clock net twice, as
-  # its wires and as their special copy, so the layout is checked again.
-  detailed_route -check_only -output_drc $::stage_dir/drc.rpt
-  set report [open $::stage_dir/drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  if {$violations} {
-    error "eco: $violations routing violations left, see $::stage_dir/drc.rpt"
+  # its wires and as their special copy, so the layout is checked again
+  # with the clock nets released. Where a route leaves violations, a
+  # further call goes on from its wires, up to three calls.
+  for {set call 1} {$call <= 3} {incr call} {
+    set held [hold_clock_wires]
+    detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    release_clock_wires $held
+    detailed_route -check_only -output_drc $::stage_dir/drc.rpt
+    set report [open $::stage_dir/drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    puts "eco: routing call $call leaves $violations violations"
+    if {!$violations} {
+      return
+    }
   }
+  error "eco: $violations routing violations left, see $::stage_dir/drc.rpt"
 }
 
 # The detailed router moves a routed net's wires where a neighbour needs the
 # room, whatever the wire's type or the net's flags. It never moves a special
 # net, so each clock net is made special for the route, with a copy of its
 # wires as special shapes, and its own wires are left as they were.
+# A special shape keeps only the default spacing, while the tree's trunks
+# were routed under a rule of double spacing. On the ECO layout with the
+# edge buffers, new wires took the freed track beside the core_clk trunk
+# clknet_5_1_0 on M6, whose capacitance grew from 16.5 to 24.7 fF, and the
+# challenge broadcast's launch clock came 23 ps later. So each copy of a
+# trunk wire on M4 and above, 1 um or longer, is widened on both sides by
+# the rule's spacing less the default, and other wires keep the rule's
+# distance from it. Pin stubs and the lower layers keep their own size.
+proc rule_extra_spacing {net layer} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$layer getRoutingLevel] < 4} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 proc hold_clock_wires {} {
   set held {}
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
+  set widened 0
   foreach name $::clock_nets {
     set net [$::block findNet $name]
     set wire [$net getWire]
@@ -172,13 +198,26 @@ proc hold_clock_wires {} {
         odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] \
           [expr {[$box yMin] - [$origin yMin]}] NONE
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        set layer [$shape getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set extra [rule_extra_spacing $net $layer]
+        if {$extra > 0 && max($x1 - $x0, $y1 - $y0) >= $::dbu} {
+          if {$x1 - $x0 >= $y1 - $y0} {
+            set y0 [expr {$y0 - $extra}]
+            set y1 [expr {$y1 + $extra}]
+          } else {
+            set x0 [expr {$x0 - $extra}]
+            set x1 [expr {$x1 + $extra}]
+          }
+          incr widened
+        }
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
       }
     }
     $net setSpecial
     lappend held $net
   }
-  puts "eco: [llength $held] clock nets held as fixed shapes"
+  puts "eco: [llength $held] clock nets held as fixed shapes, $widened trunk wires widened by their rule's spacing"
   return $held
 }
 
@@ -449,13 +488,27 @@ foreach key [dict keys $patch_pins] {
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   set net   [$iterm getNet]
-  if {$net eq "NULL" || [string match eco_patch_* [$net getName]] || [reaches_port $net]} {
+  if {$net eq "NULL" || [string match eco_patch_* [$net getName]]} {
+    continue
+  }
+
+  # An input port's logic reads it behind its buffer, as in the base
+  set from_port 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set from_port 1
+    }
+  }
+  if {!$from_port && [reaches_port $net]} {
     continue
   }
   lassign [$inst getLocation] x y
   set best $net
   set best_distance ""
   foreach copy [buffered_copies $net $inst] {
+    if {$from_port && $copy eq $net} {
+      continue
+    }
     set place [driver_place $copy]
     if {![llength $place]} {
       continue
@@ -655,8 +708,13 @@ puts [format "eco: %d ingest pins on the south edge, %.3f to %.3f um" [llength $
 # The skid registers stand at the north side of the spine, about 280 um
 # from the pins. Each ingest wire gets two buffers in the column, at a third
 # and two thirds of the way to the spine's north side, so that no piece
-# runs much over 100 um. A buffer goes in after the net's driver, so an
-# input's far buffer is made first and an output's near one.
+# runs much over 100 um. Each buffer goes in on the port's side of the
+# buffers made before it, whether the port is an input or an output, so
+# the far buffer is made first in both cases. Valid, last and ready also
+# get a buffer beside the pin. On layout L6 the output order was the wrong
+# way round: in_b_tready's far buffer drove the last 190 um to the pin,
+# which took 70 ps with a 214 ps slew at the pin, and that path missed the
+# final budget by 1.3 ps in flat timing.
 set repeater_cell BUFx12f_ASAP7_75t_L
 set repeaters {}
 foreach name $ingest_pins {
@@ -665,10 +723,8 @@ foreach name $ingest_pins {
   set x     [expr {min(([$box xMin] + [$box xMax]) / 2.0, $rows_east - 2 * $dbu) / $dbu}]
   set near  [expr {$spine_north / 3.0 / $dbu}]
   set far   [expr {min(2 * $spine_north / 3.0, $spine_south - $dbu) / $dbu}]
-  set places [list $near $far]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set places [list $far $near]
-  }
+  set edge  [expr {([$core yMin] + 5 * $dbu) / double($dbu)}]
+  set places [list $far $near $edge]
   if {[string match *_tdata* $name]} {
     set places [list [expr {min($spine_north / 2.0, $spine_south - $dbu) / $dbu}]]
   }
@@ -679,6 +735,21 @@ foreach name $ingest_pins {
   }
 }
 puts "eco: [llength $repeaters] repeaters in the column"
+
+# Every signal port meets only buffers, as in the base: the ingest ports
+# their repeaters, the others their own buffers
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $clock_nets} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUFx* [$master getName]] && ![$master isBlock]} {
+      error "eco: port [$bterm getName] meets [[$iterm getInst] getName] ([$master getName]) with no buffer between"
+    }
+  }
+}
 
 # Each ready output's driver in the spine now drives some 95 um of wire to
 # the far repeater, so it takes the repeaters' size.
@@ -697,7 +768,7 @@ foreach name $ingest_pins {
     continue
   }
   set net [$bterm getNet]
-  for {set stage 0} {$stage < 3} {incr stage} {
+  for {set stage 0} {$stage < 4} {incr stage} {
     set inst [driver_of $net]
     if {[get_full_name [sta::db_inst_to_sta $inst]] ni $repeaters} {
       break
@@ -801,6 +872,12 @@ proc trim_pads {} {
         if {$output eq "NULL" || [llength [$output getITerms]] > 3 || [llength [$output getBTerms]] > 0} {
           continue
         }
+
+        # A port's own buffer stays, since every port keeps one
+        set input [[$db_inst findITerm A] getNet]
+        if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+          continue
+        }
         if {[net_span $output] > $::pad_span} {
           continue
         }
@@ -882,13 +959,17 @@ global_route -start_incremental
 set held [hold_off_path]
 repair_design
 # On extracted wires each call changes a few cells at a time for five
-# rounds, so it is called again while it gains.
+# rounds, so it is called again while it gains. A last call may close a
+# near miss with its finishing steps, since the clock cells are held.
 for {set call 0} {$call < 12} {incr call} {
   set before [sta::worst_slack -max]
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   if {[sta::worst_slack -max] >= 0 || [sta::worst_slack -max] - $before < 1e-12} {
     break
   }
+}
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
 }
 repair_timing -hold -hold_margin $port_hold_margin
 foreach object $held {
