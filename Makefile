@@ -500,6 +500,9 @@ flat-standin:
 # on the final layouts. Every step runs even after one fails, with one
 # result line each, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_FLAGS: more words for every sign-off run, such as --release
+# --record for the release, which then holds every run to the release bars
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-lane signoff-top scan-sim-lane scan-sim-top xprop-top test-scan-checks \
                  flat-timing test-flat-timing check-targets test-targets \
                  bench-targets test-bench-targets
@@ -507,10 +510,10 @@ SIGNOFF_STEPS := signoff-lane signoff-top scan-sim-lane scan-sim-top xprop-top t
 .PHONY: signoff signoff-lane signoff-top
 
 signoff-lane: $(LANE)/final/scu_lane.gds
-	signoff run signoff/scu_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_OUT)
+	signoff run signoff/scu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LANE_OUT)
 
 signoff-top: $(TOP)/final/scu_top.gds
-	signoff run signoff/scu_top.toml -j $(SIGNOFF_JOBS) --out $(TOP_OUT)
+	signoff run signoff/scu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_OUT)
 
 signoff: final-lane views-lane final-top picture-final
 	@failed=""; \

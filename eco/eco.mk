@@ -266,8 +266,8 @@ check-targets-eco:
 # Sign-off
 # ---------------------------------------------------------------------------
 signoff-eco: $(ECO)/final/scu_top.gds
-	signoff run signoff/scu_top_eco.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO) -D base=$(ECO_BASE) -D lane=$(ECO_LANE) \
-	  --out $(ECO_OUT)
+	signoff run signoff/scu_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D eco=$(ECO) -D base=$(ECO_BASE) \
+	  -D lane=$(ECO_LANE) --out $(ECO_OUT)
 
 # make signoff runs these after the base's steps. The limit checks come
 # first, since the sign-off run reads the ECO's ports only at the base's
