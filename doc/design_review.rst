@@ -247,12 +247,12 @@ yet.
    * - R3-1
      - At SS the ingest valid inputs have 303 to 318 ps from pin to register, and the path through the skid logic needs 350 to 360 ps. The trial on L5 measured -127.8 ps. The only repair named is an RTL change, which the stage rules out.
      - serious
-     - ``eco/skid_load.patch`` takes valid out of the skid entries' load enables. The stage copies the change into the routed base and rebuilds the count, ready and tlast registers so that valid picks their next state at the last gate. The sign-off configuration reads the patched RTL and netlist. On L6 the ingest inputs meet 500 ps with +17.5 ps at SS (specification, section 12.10).
-     - make check-eco on L6 (run record "ECO revision on layout L6"); sign-off bench on the patched RTL
+     - ``eco/skid_load.patch`` takes valid out of the skid entries' load enables. The stage copies the change into the routed base and rebuilds the count, ready and tlast registers so that valid picks their next state at the last gate. The sign-off configuration reads the patched RTL and netlist. On L6 the ingest inputs meet 500 ps with +29.1 ps at SS (specification, section 12.11).
+     - make check-eco on L6 (run record "ECO logic proved on layout L6"); sign-off bench on the patched RTL; ECO sign-off run 2
    * - R3-2
      - tr_eval_tready to the reducer's open_lane_q misses 650 ps by 54 ps before and after the trial. The steps left are hold and routing measures.
      - serious
-     - ``eco/eval_ready.patch`` registers the handshake in ``sent_q`` beside the pin, and the reducer treats the output register as empty in the next cycle, so the ports behave as before. On L6 the transcript inputs meet 650 ps with +15.0 ps at SS (specification, section 12.10).
+     - ``eco/eval_ready.patch`` registers the handshake in ``sent_q`` beside the pin, and the reducer treats the output register as empty in the next cycle, so the ports behave as before. On L6 the transcript inputs meet 650 ps with +15.8 ps at SS (specification, section 12.11).
      - make check-eco on L6, make bench-targets-eco, make test-eco-rtl
    * - R3-3
      - The plan's clock slew target is at the typical corner. A tree built to 60 ps there reads 84 to 95 ps at SS.
@@ -277,7 +277,7 @@ yet.
    * - R3-7
      - The trial's cell count does not add up (402 + 8 + 5 is 415, not 410), and the 883 removed cells are left out.
      - moderate
-     - Removed cells count against the limit and each cell counts once (a cell both resized and moved on L5 explains 410). On L6 the whole ECO, patches and repair included, changes 1,734 cells: data bits take one repeater, and gates that lose their loads stay in place.
+     - Removed cells count against the limit and each cell counts once (a cell both resized and moved on L5 explains 410). On L6 the whole ECO, patches and repair included, changes 1,792 cells: data bits take one repeater, and gates that lose their loads stay in place.
      - make check-eco on L6 (changed cells passes)
    * - R3-8
      - With the top balanced on the lanes' mean insertion, a lane's port registers can sit 80 ps or more from the top's, and dn_* hold at FF would be about 25 ps short.
@@ -292,8 +292,8 @@ yet.
    * - R3-10
      - The 216 spare flops serve no step of the ECO plan as it stands.
      - minor
-     - Open. Neither RTL change uses them (specification, section 12.5). They are to be removed from the base before the release.
-     - planned: the base revision
+     - Kept, and the earlier plan to remove them before the release is dropped. Neither RTL change uses them (specification, section 12.5), but they stand on the scan chains, pass the scan shift simulation with the rest, take 79 um2 (216 SDFHx1, 0.02% of the top's cell area) and remain for a later metal-only change. Removing them would change the signed-off base layout.
+     - make scan-sim-top, scan-sim-eco on L6
    * - R3-11
      - The stated pin pitch (0.096 um) does not give the stated span of 25.6 um.
      - minor
@@ -307,7 +307,7 @@ yet.
    * - R3-13
      - The SS to FF ratio of 2.5 for hold pads disagrees with the library (1.73 to 2.13), and the trial's transcript hold of +4.7 ps is under the stage's own 5 ps.
      - minor
-     - The ratio is given as 1.7 to 2.1 with the derate's reach stated (section 12.3). The stage keeps 5 ps of hold on port paths, and on L6 the transcript inputs end at +6.4 ps of hold at FF.
+     - The ratio is given as 1.7 to 2.1 with the derate's reach stated (section 12.3). The stage keeps 5 ps of hold on port paths. On L6 the transcript inputs end at +4.9 ps of hold at FF once routed, 0.1 ps under that aim, and sign-off reads +4.0 ps.
      - make check-eco on L6
    * - R3-14
      - Section 8 keeps a lockup-latch rule that never applies, since every chain has one clock, and does not say how links between leaves are closed.

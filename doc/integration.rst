@@ -35,15 +35,15 @@ that ``make top`` builds, with the ingest pins on the west edge and the base
 port budgets. The ECO revision is a scripted stage on the routed base
 (specification, section 12). It moves the ingest pins to the south edge and
 tightens the ingest and transcript budgets to their final values, with the
-outline, the lanes, the clock tree and every other pin unchanged. Neither
-revision is signed off, and the README gives the status of each check.
+outline, the lanes, the clock tree and every other pin unchanged. Both
+revisions give SIGNOFF PASS in whole sign-off runs on layout L6 (the lane's
+run 4, the base top's run 10 and the ECO's run 2), but no release has been
+made, and the README gives the status of each check.
 
 The figures of these notes were read from the final layouts L6 of the base
 revision (run record "Clock tree and hold repair (layout L6)") and of the ECO
-revision on it (run record "ECO closure on layout L6"), unless a section says
-otherwise. The ECO revision's layout meets its port budgets and limits, but
-its netlist is not equivalent to the patched RTL, so it is not fit for use
-yet (specification, section 12.10).
+revision on it (run record "ECO logic proved on layout L6"), unless a
+section says otherwise.
 
 2. Outline and pin edges
 ========================
@@ -95,7 +95,8 @@ mode. The reset pins are asynchronous in the functional mode (section 4).
 The shift and capture modes time the scan ports at 500 ps and the reset
 pins as synchronous inputs at 500 ps, and both test modes keep the base
 constraints in the ECO revision. On layout L6 the ECO revision meets its final
-budgets at SS and FF by its own check (specification, section 12.10).
+budgets at SS and FF by its own check and in flat timing (specification,
+section 12.11).
 
 The lane boundary lies inside the block. Every lane port is registered on
 both sides, so no budget is shared across it and chip integration sees none

@@ -900,8 +900,11 @@ The merger's skid registers stand at the north side of the spine's west end,
 262 to 283 um above the south edge, so every ingest wire runs about 280 um
 north through the column. Each data bit gets one BUFx12f repeater in the
 column's rows, halfway to the spine's north edge (142 um). Each last, valid
-and ready wire gets two, at one and two thirds of the way (95 and 190 um),
-since their paths carry more logic behind the wire. No cell stands on a
+and ready wire gets three, at one and two thirds of the way (95 and 190 um)
+and 5 um above the core's edge beside its pin, since their paths carry more
+logic behind the wire. Each repeater goes in on the port's side of those
+made before it, for outputs as for inputs, so the chain runs far, near and
+pin from the spine to the pin either way. No cell stands on a
 lane, and the channels stay plain. The pieces route on M3 to M7 in the
 column. With the platform's wire values (M5 0.019 kohm and 0.17 fF a
 micron) a 95 um piece and its repeater cost about 40 ps at SS, so 120 to
@@ -919,9 +922,15 @@ moves the wires of a routed net where a neighbour needs the room, whatever
 the net's flags or the wire's type, but it never moves a special net. For
 each detailed route the stage therefore makes every clock net special,
 with a copy of its wires as special shapes, and turns it back afterwards
-with its own wires untouched. The router's count at the end of the route
-reads those nets twice, as wires and as their copy, so the stage checks the
-layout again once they are back and stops at any violation.
+with its own wires untouched. A special shape keeps only the default
+spacing, while the tree's trunks were routed under a rule of double
+spacing, so the copy of each trunk wire on M4 and above, 1 um or longer, is
+widened on both sides by the rule's spacing less the default, and new
+wires keep the rule's distance from the trunk. The router's count at the
+end of the route reads the held nets twice, as wires and as their copy, so
+the stage checks the layout again once they are back. A route that leaves
+violations is followed by up to two further calls from its wires, and the
+stage stops at any violation left after the third.
 
 12.3 Budgets
 ------------
@@ -1023,8 +1032,14 @@ patched copy.
 No tool computes the netlist change, so ``eco/netlist_patch.py`` derives
 it. It matches the patched netlist to the routed base's by register and
 port names, and the logic between them by structure (seen through buffers
-and inverter pairs) and by signatures from a random simulation of both
-netlists from the same register values. Every register input, clock-gate
+and inverter pairs). Where the base's repair rebuilt the logic, signatures
+from a random simulation of both netlists from the same register values
+propose a match, and a SAT solver must prove it before it is taken: both
+signals are encoded back to register outputs, ports and signals already
+matched (and, where the solver then finds values, back to registers and
+ports alone), and the solver must show that no values make them differ.
+A match that is not proved is not taken, so the sink behind it is mended.
+Every register input, clock-gate
 enable, lane input and output whose signal has no match is mended. A base
 gate is rewired in place where every load of it wants the change, and the
 patched netlist's gates are copied where not. The logic behind
@@ -1050,7 +1065,9 @@ stage therefore places and connects the copied gates by three rules.
   that signal whose driver stands nearest, so that the base's buffers keep
   their loads and no new wire runs across the die beside them. Copies
   behind hold pads, copies that reach an output port, and the pin's own
-  output take no new load.
+  output take no new load. A pin that reads an input port reads the
+  port's buffer instead, so every signal port still meets a buffer and
+  nothing else; the stage stops if one does not.
 
 Gates that the patch leaves without a load stay in place with their inputs
 connected, as in a metal-only ECO, and only their output nets are removed.
@@ -1227,16 +1244,55 @@ Scan chains                              no new flop, top chains at most
                                          638 flops
 =======================================  ==================================
 
-The layout holds every limit and meets the final budgets, and sign-off's
-routing, DRC, LVS, frozen and timing checks pass on it. Its logic does not
-match the patched RTL. Sign-off's equivalence check finds 240 of 14,557
-registers whose next state differs from the patched netlist's (the ingest
+That layout held every limit and met the final budgets, and sign-off's
+routing, DRC, LVS, frozen and timing checks passed on it. Its logic did not
+match the patched RTL. Sign-off's equivalence check found 240 of 14,557
+registers whose next state differed from the patched netlist's (the ingest
 skid entries and counts among them), and the reset-from-X simulation of
-the ECO netlist ends with a kind error on the ingest streams, while the
-patched netlist itself passes it. ``eco/netlist_patch.py`` matches the two
-netlists by random signatures, and functions that differ only where many
-signals take one value at once share their signatures. Stricter rules were
-tried on copies: counting only signatures with enough ones and zeros found
-602 differing sinks, and patterns biased towards 0 and 1 found 904, but
-the simulation still failed with both. The patch needs a match that is
-proved, not sampled, before the ECO revision can be signed off.
+the ECO netlist ended with a kind error on the ingest streams, while the
+patched netlist itself passed it. ``eco/netlist_patch.py`` then matched the
+two netlists by random signatures alone, and functions that differ only
+where many signals take one value at once share their signatures. Section
+12.11 gives the ECO with matches proved.
+
+12.11 ECO with the proved patch on layout L6
+--------------------------------------------
+
+With every signature match proved (section 12.5), the input taps on the
+ports' buffers, the repeaters in order with one beside each control pin,
+and the clock trunks' spacing held (section 12.2), the stage on layout L6
+gave the figures below, measured by ``make check-eco`` (setup and hold
+slack in ps; run record "ECO logic proved on layout L6").
+
+=======================================  ==================================
+Figure                                   ECO on L6, proved patch
+=======================================  ==================================
+Logic                                    proved equal to the patched RTL's
+                                         netlist
+Ingest inputs at 500 ps, SS              +29.1 / +46.8
+Ingest ready at 500 ps, SS               +81.3 / +288.8
+Ingest inputs and ready at FF            +214.7 / +23.9, +248.0 / +160.6
+Transcript inputs at 650 ps, SS          +15.8 / +41.9
+Transcript outputs at 650 ps, SS         +59.4 / +130.5
+Transcript inputs and outputs at FF      +163.3 / +4.9, +188.7 / +57.6
+Whole top, the stage's own timing        setup +13.7, hold +5.0
+Flat timing at the final budgets         setup +7.5, hold +4.1
+Top cells added, removed, resized or     1,792: 826 added, 779 removed,
+moved                                    155 resized, 66 moved
+Clock tree                               nets, wires, cells, places and
+                                         sinks unchanged
+Lanes                                    unchanged in place, views and GDS
+Scan chains                              no new flop, top chains at most
+                                         638 flops
+=======================================  ==================================
+
+The transcript inputs end with 4.9 ps of hold at FF, 0.1 ps under the
+stage's aim of section 12.4, once routed. A whole sign-off run of the ECO
+revision (run 2, from a fresh clone at commit bdf826a, in the modes func,
+shift and capture) ends SIGNOFF PASS with 30 checks. Its worst setup is
++7.9 ps at SS, on the challenge broadcast's path to lane 4 that the ECO
+does not touch, and its worst hold +4.0 ps at FF, from ``tr_chal_tvalid``.
+Its equiv and rtl checks prove the ECO netlist, gatesim passes all 24 bench
+runs on it, power reads 611.8 mW and static drop 1.07% (VDD) and 1.04%
+(VSS). The project's flat timing at the final budgets, reset from X, scan
+shift and targets checks pass on the same layout.

@@ -18,3 +18,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area u
 2026-12-26-clock-hold-closure,2026-12-26,scu_lane,fix,19.9,0.0,10.2,2 edges (free tracks),0,22215,"L6: estimates from the extraction rules, SRAM clocks on the tree, chains reordered by leaf; 1,067 hold buffers; skew 24.1 / 19.6 ps; whole run 4 SIGNOFF PASS"
 2026-12-26-clock-hold-closure,2026-12-26,scu_top,fix,19.5,0.0,11.7,741 edges (free tracks),0,335585,"L6: tree on the lanes' mean insertion, chains reordered by leaf; 2,653 hold buffers; skew 27.7 / 20.6 ps, balance +6.7 / +9.5 ps"
 2026-12-27-eco-l6-closure,2026-12-27,scu_top_eco,eco,7.4,0.0,2.9,n/a (incremental),0,335657,"ECO on L6 at 03a48d7: clock nets held as special nets, 1,734 cells changed, final budgets met by check-eco; netlist not equivalent to the patched RTL; whole run 1 SIGNOFF FAIL (equiv, rtl, gatesim, power, ir, electrical)"
+2026-12-27-eco-proved-patch,2026-12-27,scu_top_eco,eco,7.9,0.0,4.0,n/a (incremental),0,335645,"ECO on L6 at f8744fe: signature matches proved, port taps on buffers, repeaters in order, clock trunk spacing held; 1,792 cells changed; check-eco passes with logic proved; whole run 2 SIGNOFF PASS (30 checks); flat timing +7.5 / +4.1 ps"
