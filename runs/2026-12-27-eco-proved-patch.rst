@@ -225,8 +225,16 @@ ECO's final layout is ``runs/images/2026-12-27-scu_top_eco-l6-proved.png``.
 7. Not checked, and open
 ========================
 
-- The DRC deck drew the same 922 of 4,608 windows as in the base's run 10;
-  no other draw was run on this layout.
+- DRC: run 2 checked sign-off's default draw of 922 of the die's 4,608
+  windows. One more draw ran on the same layout (GDS sha256 cec010a1...,
+  ``signoff run signoff/scu_top_eco.toml --only drc --seed 1 -j 14`` from a
+  fresh clone at commit abbdc80, its own out folder, 74 minutes; report
+  lines in ``runs/reports/2026-12-27-scu_top_eco-drc-seed1.txt``) and
+  passed on its 922 windows. ``scripts/drc_windows.py`` counts 613 of them
+  new, so the two draws checked 1,535 distinct windows (33.3% of the die),
+  350 of the 1,152 in the south-west quarter where the ECO works (30.4%).
+  The release's second extra draw was not run, and 3,073 windows have not
+  been checked on this layout.
 - The transcript inputs keep 4.9 ps of hold at FF by ``make check-eco``,
   0.1 ps under the stage's aim; sign-off reads +4.0 ps.
 - The patch's proofs take about 14 minutes, about 20,700 solver calls made
