@@ -112,14 +112,19 @@ timing at SS and FF, and the cells that the stage counted.
 =========================================================  ==========  =========  ======
 Run                                                        Setup ps    Hold ps    Cells
 =========================================================  ==========  =========  ======
-1. proved patch, port taps on buffers, port check before   stopped: ``in_a_tdata[0]`` meets an AO32
-   the repeaters                                           before its repeater is in
+1. proved patch, port taps on buffers, port check before   stopped     stopped    --
+   the repeaters
 2. check after the repeaters, repeaters beside the pins    -64.4       +1.0       1,425
    (outputs in the old order)
 3. repeater order fixed for outputs                        +2.3        +0.1       1,929
-4. clock trunk copies widened                              stopped: 3 routing violations
+4. clock trunk copies widened                              stopped     stopped    --
 5. up to three routing calls                               +13.7       +5.0       1,826
 =========================================================  ==========  =========  ======
+
+Run 1 stopped at its own port check, since ``in_a_tdata[0]`` met an AO32
+before its repeater was in; the check now follows the repeaters. Run 4
+stopped with 3 routing violations left (a short on M6 between two signal
+nets), which a second routing call cleared in run 5.
 
 In run 2 every ready output ran through its repeaters from the pin's end,
 the setup repair spent its rounds on those four-repeater paths and never
