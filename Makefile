@@ -531,6 +531,16 @@ ci:
 
 .PHONY: ci
 
+# The release's own scripts: scripts/gds_same.py (two GDS files the same
+# layout, dates aside) and scripts/drc_windows.py (distinct DRC windows over
+# sign-off runs), on small good and bad inputs
+test-release-scripts:
+	@echo "== release scripts"
+	@rm -rf build/release-scripts
+	@$(PYTHON_EXE) tests/cases/release_scripts.py build/release-scripts
+
+.PHONY: test-release-scripts
+
 # ---------------------------------------------------------------------------
 # One layout script on a saved database, for investigation
 # ---------------------------------------------------------------------------

@@ -84,6 +84,9 @@ step flow make ci-flow
 # The ECO's logic edits: a proof must confirm each signature match
 step eco-patch make test-eco-patch
 
+# The release's layout comparison and DRC window count on good and bad inputs
+step release-scripts make test-release-scripts
+
 # Scan shift through the placed lane's chains
 step lane-scan make scan-sim-lane SCAN_LANE_NETLIST=build/flow/scu_lane/place/place.v
 
@@ -104,7 +107,7 @@ cat "$out/top-function.steps"
 passed=0
 failed=0
 for name in model lane-function top-function unit-top bench-targets bench-targets-faults proofs \
-            xprop flow eco-patch lane-scan lane-early top-synth top-early; do
+            xprop flow eco-patch release-scripts lane-scan lane-early top-synth top-early; do
   if [ "$(cat "$out/$name.result" 2>/dev/null)" = pass ]; then
     passed=$((passed + 1))
   else
