@@ -500,8 +500,10 @@ flat-standin:
 # on the final layouts. Every step runs even after one fails, with one
 # result line each, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 6
-# SIGNOFF_FLAGS: more words for every sign-off run, such as --release
-# --record for the release, which then holds every run to the release bars
+# SIGNOFF_FLAGS: more words for every sign-off run, such as --release for
+# the release, which then holds every run to the release bars. A release run
+# compares its figures with runs/signoff.csv and cannot rewrite it, so
+# --record goes only with runs of their own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-lane signoff-top scan-sim-lane scan-sim-top xprop-top test-scan-checks \
                  flat-timing test-flat-timing check-targets test-targets \
