@@ -36,9 +36,9 @@ port budgets. The ECO revision is a scripted stage on the routed base
 (specification, section 12). It moves the ingest pins to the south edge and
 tightens the ingest and transcript budgets to their final values, with the
 outline, the lanes, the clock tree and every other pin unchanged. Both
-revisions give SIGNOFF PASS in whole sign-off runs on layout L6 (the lane's
-run 4, the base top's run 10 and the ECO's run 2), but no release has been
-made, and the README gives the status of each check.
+revisions give SIGNOFF PASS on layout L6 in the release runs of release 1.0
+(commit 0feecc9), each held to the release bars, and the README gives the
+status of each check.
 
 The figures of these notes were read from the final layouts L6 of the base
 revision (run record "Clock tree and hold repair (layout L6)") and of the ECO
@@ -144,7 +144,7 @@ block on the M9 straps, and no signal of the block uses M8 or M9.
 The static drop limit of 3% of the supply per rail is shared out as 2.0% at
 the top and 1.0% inside a lane. The drops that ``make check-targets`` read
 on L6 from the levels' sign-off runs are given in the table below (lane run
-4 and top run 10). Sign-off held every M9 strap at the supply along its
+4 and top run 10; the release runs of both levels read the same). Sign-off held every M9 strap at the supply along its
 whole length, so the drop of the chip's own grid and bumps comes on top of
 these figures.
 

@@ -19,3 +19,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area u
 2026-12-26-clock-hold-closure,2026-12-26,scu_top,fix,19.5,0.0,11.7,741 edges (free tracks),0,335585,"L6: tree on the lanes' mean insertion, chains reordered by leaf; 2,653 hold buffers; skew 27.7 / 20.6 ps, balance +6.7 / +9.5 ps"
 2026-12-27-eco-l6-closure,2026-12-27,scu_top_eco,eco,7.4,0.0,2.9,n/a (incremental),0,335657,"ECO on L6 at 03a48d7: clock nets held as special nets, 1,734 cells changed, final budgets met by check-eco; netlist not equivalent to the patched RTL; whole run 1 SIGNOFF FAIL (equiv, rtl, gatesim, power, ir, electrical)"
 2026-12-27-eco-proved-patch,2026-12-27,scu_top_eco,eco,7.9,0.0,4.0,n/a (incremental),0,335645,"ECO on L6 at f8744fe: signature matches proved, port taps on buffers, repeaters in order, clock trunk spacing held; 1,792 cells changed; check-eco passes with logic proved; whole run 2 SIGNOFF PASS (30 checks); flat timing +7.5 / +4.1 ps"
+2026-12-27-release-1.0,2026-12-27,scu_lane,fix,27.3,0.0,10.1,n/a,0,22215,"release 1.0 at 0feecc9: L6 rebuilt from an empty folder, the same layout; sign-off figures of the release run, SIGNOFF PASS (29 checks) under --release"
+2026-12-27-release-1.0,2026-12-27,scu_top,fix,14.6,0.0,11.6,n/a,0,335585,"release 1.0 at 0feecc9: L6 rebuilt from an empty folder, the same layout; sign-off figures of the release run, SIGNOFF PASS (30 checks) under --release"
+2026-12-27-release-1.0,2026-12-27,scu_top_eco,eco,7.9,0.0,4.0,n/a (incremental),0,335645,"release 1.0 at 0feecc9: the same ECO layout; sign-off figures of the release run, SIGNOFF PASS (31 checks) under --release; DRC on 1,998 of 4,608 windows over three draws"
