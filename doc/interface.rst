@@ -102,7 +102,8 @@ start.
 
 ``tready`` is the output of a two-entry skid buffer per stream. The merger can
 take one beat per stream and cycle, but it merges at most one union row a
-cycle, so a stream's ``tready`` falls while its buffer is full.
+cycle, so a stream's ``tready`` falls while its buffer is full or after a
+beat with ``tlast`` (section 2.3).
 
 2.3 Merge, union and steering
 -----------------------------
@@ -123,7 +124,9 @@ has delivered its ``tlast`` drops out.
    has no valid beat, holds up the merge.
 
 Beats that are skipped, or drained after an error, are taken at one a cycle
-on each stream, independently of the merge.
+on each stream, independently of the merge. A stream takes no beat in the
+cycle after it takes a beat with ``tlast``, so each skipped beat with
+``tlast`` costs one more cycle.
 
 The union row is steered to lane row[n − 1 : n − 3] as its lane-local row
 row[n − 4 : 0], appended after the rows already steered to that lane in this
@@ -134,13 +137,13 @@ segment. The values of A, B and C go to the lane together.
 
 Weight entries are taken whole. Once limb 0 of an entry has been taken from a
 stream, only that stream's weight beats are taken until its limb 3, and the
-other streams and the rows wait. The four limbs must carry the same table,
-heap address and lane. When limb 3 is taken, the 124-bit entry is written
-into every lane for the low and middle tables, and into the lane given by the
-beats for the high table. An entry written twice in one segment holds the
-value written last. Every entry that the segment reads must be sent, because
-the unit neither fills nor checks missing entries, and an entry not sent holds
-whatever the table held before.
+other streams and the rows wait. The four limbs must carry the same table and
+heap address, and for the high table the same lane. When limb 3 is taken, the
+124-bit entry is written into every lane for the low and middle tables, and
+into the lane given by the beats for the high table. An entry written twice in
+one segment holds the value written last. Every entry that the segment reads
+must be sent, because the unit neither fills nor checks missing entries, and
+an entry not sent holds whatever the table held before.
 
 2.5 Input checks
 ----------------
@@ -156,10 +159,10 @@ Code   Cause     Condition
 3      kind      a header after the stream's header, a weight beat after a row
                  beat, a beat of kind 0x3 to 0xF, weight table 3, a heap
                  address at or above 255 (low, middle) or 7 (high), a limb index
-                 other than the next in sequence, a limb whose table, address
-                 or lane differs from limb 0 of its entry, or a row beat, a
-                 header or a ``tlast`` on a limb other than 3 while an entry of
-                 the stream is incomplete
+                 other than the next in sequence, a limb whose table or
+                 address, or for the high table whose lane, differs from limb 0
+                 of its entry, or a row beat, a header or a ``tlast`` on a limb
+                 other than 3 while an entry of the stream is incomplete
 4      capacity  a 257th union row to one lane
 5      size      n outside 4 to 20 when the start takes effect
 =====  ========  ==============================================================
@@ -250,7 +253,8 @@ without a valid flit gives one without a valid flit on ``ring_out``.
 Flit arriving                    Flit leaving
 ===============================  ==========================================================
 response 0, hop count 0          executed here, and leaves with response 1, the code, and
-                                 the read value or the written data
+                                 the read value or the written data, its hop count, write
+                                 bit and address unchanged
 response 0, hop count not 0      forwarded with the hop count less one
 response 1                       forwarded unchanged
 ===============================  ==========================================================
@@ -318,7 +322,8 @@ error                set with the cause on the first input error, and cleared
 core_in_reset        the core's reset, as the ring sees it through its
                      synchronizer
 round                j while round j (1 to n) is computed or outstanding, n
-                     during the final bind, 0 otherwise
+                     during the final bind, 0 otherwise. Round j + 1 begins
+                     when r_j is accepted.
 error cause          code of section 2.5, 0 for none
 ===================  ==========================================================
 
@@ -328,22 +333,21 @@ STATUS shows the first of the following that applies.
    every other field 0.
 2. While a start is pending (section 4.4), STATUS shows busy 1 and every
    other field 0.
-3. After a ring reset, until the core's first status after it has arrived,
-   STATUS shows busy 1 and every other field 0, and a start is refused,
-   because the ring cannot yet tell whether the core is busy. The status
-   arrives within 8 ring_clk cycles after ring_rst_n rises.
+3. After a ring reset, until the core's first status after it has arrived or
+   the ring has seen the core in reset, STATUS shows busy 1 and every other
+   field 0, and a start is refused, because the ring cannot yet tell whether
+   the core is busy. The status arrives within 8 ring_clk cycles after
+   ring_rst_n rises.
 4. Otherwise STATUS shows the last status received from the core. When the
-   ring sees the core in reset, it replaces its copy with the idle status
-   (all fields 0), which the status that the core resends after the reset
-   confirms.
+   ring sees the core in reset, it replaces its copy with the idle status (all
+   fields 0), which the status that the core resends after the reset confirms.
 
 By these rules STATUS reads 0x0000_0008 (core_in_reset) during a core reset
 and 0x0000_0000 as soon as the ring sees the core out of reset. After a ring
 reset it reads 0x0000_0001 (busy) until the core's status arrives, and then
 the core's true state, including a done or error that the ring reset did not
-clear. STATUS follows the core with the delay of the crossing, one status
-transfer of about 6 ring_clk cycles (an estimate), so a round shorter than
-that may never appear in the round field.
+clear. STATUS shows a state of the core within 8 ring_clk cycles after it
+begins, so a shorter state may never appear.
 
 4.4 Start
 ---------

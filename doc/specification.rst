@@ -550,14 +550,12 @@ Core aligns its copy of the request and restarts its status sender      1 ring_c
 Total                                                                   6 ring_clk
 ======================================================================  ===============
 
-core_rst_n must therefore be held low for at least 64 core_clk cycles and at
-least 6 ring_clk cycles, whichever is longer. In func mode this is 64 ns,
-exactly the 4 core_clk cycles and 6 ring_clk cycles derived above. ring_rst_n
-must be held low for at least 6 ring_clk
-cycles (60 ns). The two resets may overlap in any way, as long as each meets
-its own length, and the order of their release is free. These lengths apply in
-func mode, the only mode in which the crossings carry traffic. The reset tests
-(test=reset_min) use exactly these lengths.
+core_rst_n must be held low for at least 4 core_clk cycles plus 6 ring_clk
+cycles, 64 ns in func mode. ring_rst_n must be held low for at least 6
+ring_clk cycles (60 ns). The two resets may overlap in any way, as long as
+each meets its own length, and the order of their release is free. These
+lengths apply in func mode, the only mode in which the crossings carry
+traffic. The reset tests (test=reset_min) use exactly these lengths.
 
 7.4 Reset of one domain alone
 -----------------------------
