@@ -312,7 +312,7 @@ module scu_ingest
       ends_stream[s]  = 1'b0;
       case (phase_q[s])
         PHASE_SEEK: begin
-          pop[s]         = head_valid[s] && !error_q;
+          pop[s]         = head_valid[s];
           ends_stream[s] = header_match[s] && head_last[s];
           resume[s]      = pop[s] && head_last[s] && !header_match[s];
         end
@@ -336,13 +336,15 @@ module scu_ingest
       if (!core_rst_n) begin
         phase_q[s] <= PHASE_IDLE;
       end else if (segment_start) begin
-        phase_q[s] <= size_bad ? PHASE_DRAIN : PHASE_SEEK;
+        phase_q[s] <= PHASE_SEEK;
       end else if (pop[s] && ends_stream[s]) begin
         phase_q[s] <= PHASE_DONE;
-      end else if (error_q && (phase_q[s] == PHASE_SEEK || in_rows[s])) begin
+      // A seeking stream goes on to its header after an error, because
+      // beats with tlast may come before it
+      end else if (error_q && in_rows[s]) begin
         phase_q[s] <= PHASE_DRAIN;
       end else if (pop[s] && phase_q[s] == PHASE_SEEK && header_match[s]) begin
-        phase_q[s] <= PHASE_WEIGHT;
+        phase_q[s] <= error_q ? PHASE_DRAIN : PHASE_WEIGHT;
       end else if (pop[s] && phase_q[s] == PHASE_WEIGHT && head_kind[s] == BEAT_ROW) begin
         phase_q[s] <= PHASE_ROW;
       end

@@ -110,7 +110,9 @@ module scu_ring
   assign shown_round = hidden ? 5'd0 : status_q[SNAP_ROUND +: 5];
   assign shown_cause = hidden ? 4'd0 : status_q[SNAP_CAUSE +: 4];
 
-  assign status_word = {16'd0, shown_cause, 3'd0, shown_round, core_in_reset, shown_error, shown_done, shown_busy};
+  // The other fields clear a cycle after core_in_reset rises, so mask them
+  assign status_word = core_in_reset ? 32'h0000_0008
+                     : {16'd0, shown_cause, 3'd0, shown_round, 1'b0, shown_error, shown_done, shown_busy};
 
   // Access decode
   logic        write_segment;

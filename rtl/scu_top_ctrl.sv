@@ -144,10 +144,11 @@ module scu_top_ctrl (
   assign cause_shown = start_pulse_q ? 4'd0 : error_cause;
   assign current     = {start_seen_q, cause_shown, round_q, error_shown, done_q, busy_q};
 
-  // Full status goes out again after a reset of either domain
+  // Full status goes out again after a reset of either domain. The core
+  // reset leaves snapshot_q alone, because the ring may still capture it
+  // until its synchronizer shows the reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      snapshot_q <= 13'd0;
       toggle_q   <= 1'b0;
       waiting_q  <= 1'b0;
       resend_q   <= 1'b1;

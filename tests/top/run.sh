@@ -27,7 +27,7 @@ sources="$rtl/scu_pkg.sv $root/tests/top/scu_tb_field_pkg.sv
 
 # A test passes only with its own PASS line and no MISS or FAIL line
 status=0
-for test in ${TESTS:-e2e merge checks resync challenge latency ring resets}; do
+for test in ${TESTS:-e2e merge checks resync challenge latency ring resets drain reset_transfer reset_status}; do
   log="$build/$test.$lane.log"
   (cd "$build" && $SIM_RTL scu_top_tb -I"$root/tests/top" $sources +test=$test) > "$log" 2>&1
   code=$?

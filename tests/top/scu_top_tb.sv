@@ -78,6 +78,13 @@ module scu_top_tb;
     errors++;
   endtask
 
+  int checks = 0;
+
+  task automatic check(bit condition, string message);
+    checks++;
+    if (!condition) fail(message);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Stream drivers
   // ---------------------------------------------------------------------------
@@ -91,6 +98,7 @@ module scu_top_tb;
   int    stream_head  [3];
   int    stream_tail  [3];
   int    stream_gap = 0;
+  int    stream_pace  [3] = '{1, 1, 1};
   int    stream_taken [3];
 
   for (genvar s = 0; s < 3; s++) begin : g_driver
@@ -106,7 +114,7 @@ module scu_top_tb;
         stream_taken[s]++;
       end
       if (!(in_tvalid[s] && !in_tready[s])) begin
-        if (stream_tail[s] > stream_head[s] && $urandom_range(99) >= stream_gap) begin
+        if (stream_tail[s] > stream_head[s] && $urandom_range(99) >= stream_gap && cycle % stream_pace[s] == 0) begin
           in_tvalid[s] <= 1'b1;
           in_tdata[s]  <= stream_beats[s][stream_head[s]].data;
           in_tlast[s]  <= stream_beats[s][stream_head[s]].last;
@@ -190,6 +198,54 @@ module scu_top_tb;
     ring_read(8'h02, status);
   endtask
 
+  // STATUS read in every ring cycle, with the stream counts at each read
+  bit              poll_on = 1'b0;
+  bit              poll_running = 1'b0;
+  int              poll_count;
+  int              poll_lost;
+  logic [31:0]     poll_value [8192];
+  realtime         poll_time  [8192];
+  longint unsigned poll_cycle [8192];
+  int              poll_taken [8192][3];
+
+  task automatic poll_status();
+    poll_running = 1'b1;
+    poll_count   = 0;
+    poll_lost    = 0;
+    @(negedge ring_clk);
+    while (poll_on && poll_count < 8192) begin
+      ring_in_valid = 1'b1;
+      ring_in_data  = {4'd0, 1'b0, 1'b0, 2'd0, 8'h02, 32'd0};
+      @(posedge ring_clk);
+      poll_time[poll_count]  = $realtime;
+      poll_cycle[poll_count] = cycle;
+      for (int s = 0; s < 3; s++) poll_taken[poll_count][s] = stream_taken[s];
+      @(negedge ring_clk);
+      if (ring_out_valid && ring_out_data[42] && ring_out_data[41:40] == 2'd0 && ring_out_data[39:32] == 8'h02) begin
+        poll_value[poll_count] = ring_out_data[31:0];
+        poll_count++;
+      end else begin
+        poll_lost++;
+      end
+    end
+    if (poll_on) fail("STATUS reads beyond the record of 8192");
+    ring_in_valid = 1'b0;
+    poll_running  = 1'b0;
+  endtask
+
+  task automatic poll_start();
+    poll_on = 1'b1;
+    fork
+      poll_status();
+    join_none
+    wait (poll_running);
+  endtask
+
+  task automatic poll_stop();
+    poll_on = 1'b0;
+    wait (!poll_running);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Transcript model
   // ---------------------------------------------------------------------------
@@ -199,6 +255,8 @@ module scu_top_tb;
   int           challenge_latency = 12;
   int           eval_stall = 0;
   bit           eval_hold = 1'b0;
+  // Ready held low once this many beats are taken, -1 for never
+  int           eval_hold_after = -1;
   bit           answer_rounds = 1'b1;
   int           rounds_expected = 0;
   longint unsigned eval_valid_cycle [$];
@@ -230,7 +288,7 @@ module scu_top_tb;
         challenge_send.push_back(challenges[eval_beats.size() - 1]);
       end
     end
-    tr_eval_tready <= !eval_hold && ($urandom_range(99) >= eval_stall);
+    tr_eval_tready <= !eval_hold && !(eval_hold_after >= 0 && eval_beats.size() >= eval_hold_after) && ($urandom_range(99) >= eval_stall);
   end
 
   always @(posedge core_clk) begin

@@ -256,7 +256,10 @@
 
     seg_size = 3;
     seg_number = 13;
-    for (int s = 0; s < 3; s++) push(s, row_beat(1, 1), 1'b1);
+    for (int s = 0; s < 3; s++) begin
+      push(s, header_beat(13));
+      push(s, row_beat(1, 1), 1'b1);
+    end
     error_case("n = 3", 4'd5);
 
     seg_size = 21;
@@ -672,19 +675,372 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Drain after an input error
+  // ---------------------------------------------------------------------------
+  string stream_names [3] = '{"A", "B", "C"};
+  int    drain_length [3];
+
+  function automatic bit streams_delivered(int taken [3], int start_taken [3]);
+    for (int s = 0; s < 3; s++) if (taken[s] - start_taken[s] < drain_length[s]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every stream holds one beat of a later segment behind its tlast, which
+  // must stay on the stream.
+  task automatic drain_case(string name, int n, int number, logic [31:0] draining, logic [31:0] final_word);
+    int          start_taken [3];
+    int          taken [3];
+    int          bad_reads;
+    int          draining_reads;
+    logic [31:0] value;
+    for (int s = 0; s < 3; s++) start_taken[s] = stream_taken[s];
+    eval_beats.delete();
+    eval_lasts.delete();
+    rounds_expected = 0;
+    start_segment(n, number);
+    poll_start();
+
+    // Until every stream has delivered its tlast, then long enough to take one beat too many
+    for (int k = 0; k < 400; k++) begin
+      @(posedge ring_clk);
+      for (int s = 0; s < 3; s++) taken[s] = stream_taken[s];
+      if (streams_delivered(taken, start_taken)) break;
+    end
+    repeat (20) @(posedge ring_clk);
+    poll_stop();
+
+    // Busy in every read executed while a stream had beats left
+    bad_reads = 0;
+    draining_reads = 0;
+    for (int i = 0; i < poll_count; i++) begin
+      for (int s = 0; s < 3; s++) taken[s] = poll_taken[i][s];
+      if (streams_delivered(taken, start_taken)) continue;
+      value = poll_value[i];
+      checks++;
+      if (value === draining) draining_reads++;
+      if (value !== 32'h0000_0001 && value !== draining) begin
+        bad_reads++;
+        if (bad_reads <= 3) fail($sformatf("%s: read at cycle %0d with beats left on the streams: STATUS %08h, expected 00000001 or %08h",
+                                           name, poll_cycle[i], value, draining));
+      end
+    end
+    if (bad_reads > 3) fail($sformatf("%s: %0d reads wrong in all while beats were left", name, bad_reads));
+    check(draining_reads > 0, $sformatf("%s: STATUS %08h never read while the streams drained", name, draining));
+    check(poll_lost == 0, $sformatf("%s: %0d STATUS reads not answered", name, poll_lost));
+    value = (poll_count > 0) ? poll_value[poll_count - 1] : 32'hX;
+    check(value === final_word, $sformatf("%s: STATUS %08h after the drain, expected %08h", name, value, final_word));
+
+    // Each stream taken up to its tlast and no further
+    for (int s = 0; s < 3; s++) begin
+      check(stream_taken[s] - start_taken[s] == drain_length[s],
+            $sformatf("%s: stream %s took %0d beats, expected %0d up to its tlast", name, stream_names[s], stream_taken[s] - start_taken[s], drain_length[s]));
+    end
+    check(eval_beats.size() == 0, $sformatf("%s: %0d evaluation beats after an error", name, eval_beats.size()));
+    $display("%s: %0d/%0d/%0d beats drained, %0d reads while draining", name,
+             stream_taken[0] - start_taken[0], stream_taken[1] - start_taken[1], stream_taken[2] - start_taken[2], draining_reads);
+  endtask
+
+  task automatic test_drain();
+    int base_a;
+    int base_b;
+    int taken_b;
+
+    // Kind error on A while B is still in an older segment's beats
+    push(0, header_beat(8'h31));
+    push(0, {4'h7, 60'd0});
+    for (int j = 0; j < 12; j++) push(0, row_beat(5 * j + 1, j + 3));
+    mark_last(0);
+
+    // Older segments' beats on B, the fourth with tlast, then its own segment
+    push(1, row_beat(40, 1));
+    push(1, weight_beat(7, 0, 3, 0, 0));
+    push(1, weight_beat(8, 1, 3, 0, 0));
+    push(1, row_beat(41, 2), 1'b1);
+    push(1, row_beat(12, 3));
+    push(1, weight_beat(9, 2, 3, 0, 0));
+    push(1, row_beat(50, 4));
+    push(1, row_beat(51, 5));
+    push(1, weight_beat(1, 0, 4, 1, 0));
+    push(1, row_beat(63, 6));
+    push(1, header_beat(8'h31));
+    for (int q = 0; q < 2; q++) for (int k = 0; k < 4; k++) push(1, weight_beat(q * 4 + k + 1, k, q, 0, 0));
+    for (int j = 0; j < 28; j++) push(1, row_beat(2 * j, j + 11));
+    mark_last(1);
+
+    push(2, header_beat(8'h31));
+    for (int j = 0; j < 10; j++) push(2, row_beat(6 * j, j + 7));
+    mark_last(2);
+
+    for (int s = 0; s < 3; s++) push(s, row_beat(2, 2), 1'b1);
+    drain_length = '{14, 47, 11};
+
+    // B offers a beat one cycle in seven, so A's bad beat reaches its head
+    // before B's first tlast.
+    stream_pace[1] = 7;
+    base_a = stream_taken[0];
+    base_b = stream_taken[1];
+    taken_b = -1;
+    fork
+      begin
+        wait (stream_taken[0] - base_a >= 2);
+        taken_b = stream_taken[1] - base_b;
+      end
+    join_none
+    drain_case("kind error before B's header", 6, 8'h31, 32'h0000_3005, 32'h0000_3004);
+    stream_pace[1] = 1;
+    check(taken_b >= 0 && taken_b < 4, $sformatf("stream B had taken %0d beats when A took its bad beat, expected fewer than 4", taken_b));
+
+    // The next start with the same segment number finds none of the failed segment's beats
+    run_segment("segment number reused after the drain", 6, 8'h31, 20, 20, 20);
+
+    // Size error with leftovers ending in tlast ahead of the header
+    push(0, row_beat(5, 1));
+    push(0, row_beat(6, 2));
+    push(0, row_beat(7, 3), 1'b1);
+    push(0, header_beat(8'h33));
+    for (int j = 0; j < 30; j++) push(0, row_beat(j, j + 1));
+    mark_last(0);
+    for (int s = 1; s < 3; s++) begin
+      push(s, header_beat(8'h33));
+      for (int j = 0; j < 4; j++) push(s, row_beat(2 * j, j + 1));
+      mark_last(s);
+    end
+    for (int s = 0; s < 3; s++) push(s, row_beat(2, 2), 1'b1);
+    drain_length = '{34, 5, 5};
+    stream_pace[0] = 7;
+    drain_case("n = 3 with leftovers on A", 3, 8'h33, 32'h0000_5005, 32'h0000_5004);
+    stream_pace[0] = 1;
+
+    // Size error above 20 with leftovers on C
+    for (int s = 0; s < 2; s++) begin
+      push(s, header_beat(8'h34));
+      push(s, row_beat(9, 1), 1'b1);
+    end
+    push(2, weight_beat(1, 0, 0, 0, 0));
+    push(2, row_beat(30, 2), 1'b1);
+    push(2, header_beat(8'h35));
+    push(2, row_beat(31, 3), 1'b1);
+    push(2, header_beat(8'h34));
+    for (int j = 0; j < 30; j++) push(2, row_beat(3 * j, j + 1));
+    mark_last(2);
+    for (int s = 0; s < 3; s++) push(s, row_beat(2, 2), 1'b1);
+
+    // The beat left behind each stream's last tlast is skipped too
+    drain_length = '{3, 3, 36};
+    stream_pace[2] = 7;
+    drain_case("n = 21 with leftovers on C", 21, 8'h34, 32'h0000_5005, 32'h0000_5004);
+    stream_pace[2] = 1;
+
+    run_segment("segment after the drains", 5, 8'h36, 10, 10, 10);
+    $display("drain: %0d checks", checks);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS around a core reset
+  // ---------------------------------------------------------------------------
+  function automatic string either(logic [31:0] a, logic [31:0] b);
+    return (a == b) ? $sformatf("%08h", a) : $sformatf("%08h or %08h", a, b);
+  endfunction
+
+  int second_word_resets = 0;
+
+  // Reads from from_time on: one of two words until core_in_reset shows, then
+  // 0x8 alone, then one of two words after the reset, ending on final_word.
+  task automatic check_reset_reads(string name, realtime from_time, logic [31:0] before_a, logic [31:0] before_b,
+                                   logic [31:0] after_a, logic [31:0] after_b, logic [31:0] final_word);
+    int          phase;
+    int          in_reset_reads;
+    int          bad_reads;
+    bit          second_word;
+    bit          good;
+    string       expected;
+    logic [31:0] value;
+    phase          = 0;
+    in_reset_reads = 0;
+    bad_reads      = 0;
+    second_word    = 1'b0;
+    for (int i = 0; i < poll_count; i++) begin
+      if (poll_time[i] < from_time) continue;
+      value = poll_value[i];
+      if (phase == 0 && value[3]) phase = 1;
+      if (phase == 1 && !value[3]) phase = 2;
+      case (phase)
+        0: begin
+          good = value === before_a || value === before_b;
+          expected = either(before_a, before_b);
+          if (value === before_b && before_b !== before_a) second_word = 1'b1;
+        end
+        1: begin
+          good = value === 32'h0000_0008;
+          expected = "00000008";
+          in_reset_reads++;
+        end
+        default: begin
+          good = value === after_a || value === after_b;
+          expected = either(after_a, after_b);
+        end
+      endcase
+      checks++;
+      if (!good) begin
+        bad_reads++;
+        if (bad_reads <= 3) fail($sformatf("%s: read at cycle %0d: STATUS %08h, expected %s", name, poll_cycle[i], value, expected));
+      end
+    end
+    if (bad_reads > 3) fail($sformatf("%s: %0d reads wrong in all", name, bad_reads));
+    if (second_word) second_word_resets++;
+    check(in_reset_reads > 0, $sformatf("%s: core_in_reset never read", name));
+    value = (poll_count > 0) ? poll_value[poll_count - 1] : 32'hX;
+    check(phase == 2 && value === final_word, $sformatf("%s: STATUS %08h at the end, expected %08h", name, value, final_word));
+  endtask
+
+  task automatic reset_transfer_case(int phase, realtime delay, int number);
+    string       name;
+    realtime     fall_time;
+    logic [31:0] settled;
+    name = $sformatf("reset %.2f ns after the final beat, phase %0d", delay, phase);
+    new_segment(4, number, 5, 4, 6);
+    load_streams();
+    eval_beats.delete();
+    eval_lasts.delete();
+    rounds_expected = 4;
+    eval_hold_after = 5;
+    start_segment(4, number);
+
+    // Final beat 2 held until the busy status has settled
+    wait (tr_eval_tvalid && tr_eval_tlast);
+    poll_start();
+    repeat (8) @(posedge ring_clk);
+    repeat (phase) @(posedge core_clk);
+    @(negedge core_clk);
+    eval_hold_after = -1;
+    do @(posedge core_clk); while (!(tr_eval_tvalid && tr_eval_tready && tr_eval_tlast));
+
+    #(delay);
+    fall_time  = $realtime;
+    core_rst_n = 1'b0;
+    #64;
+    core_rst_n = 1'b1;
+    repeat (16) @(posedge ring_clk);
+    poll_stop();
+    flush_streams();
+
+    settled = 32'hX;
+    for (int i = 0; i < poll_count; i++) if (poll_time[i] < fall_time) settled = poll_value[i];
+    check(settled[2:0] === 3'b001, $sformatf("%s: STATUS %08h before the reset, expected busy", name, settled));
+    check(poll_lost == 0, $sformatf("%s: %0d STATUS reads not answered", name, poll_lost));
+    check_reset_reads(name, fall_time, settled, 32'h0000_0002, 32'h0, 32'h0, 32'h0);
+    check_beats(name);
+  endtask
+
+  task automatic test_reset_transfer();
+    int number;
+    number = 8'h80;
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int step = 0; step < 15; step++) begin
+        reset_transfer_case(phase, 14.25 + 0.5 * step, number % 256);
+        number++;
+      end
+    end
+    run_segment("segment after the resets", 5, 8'h7F, 10, 10, 10);
+    $display("reset_transfer: %0d resets, done read before core_in_reset after %0d, %0d checks", number - 8'h80, second_word_resets, checks);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS while the ring sees the core in reset
+  // ---------------------------------------------------------------------------
+  task automatic core_reset_polled(string name, int phase, logic [31:0] settled);
+    poll_start();
+    repeat (3) @(posedge ring_clk);
+    #(phase + 0.25);
+    core_rst_n = 1'b0;
+    #64;
+    core_rst_n = 1'b1;
+    repeat (16) @(posedge ring_clk);
+    poll_stop();
+    flush_streams();
+    check(poll_lost == 0, $sformatf("%s: %0d STATUS reads not answered", name, poll_lost));
+    check_reset_reads(name, 0.0, settled, settled, 32'h0, 32'h0, 32'h0);
+  endtask
+
+  task automatic test_reset_status();
+    logic [31:0] value;
+    realtime     from_time;
+    int          number;
+    number = 8'hC0;
+
+    // After done
+    for (int phase = 0; phase < 10; phase++) begin
+      run_segment($sformatf("done before reset, phase %0d", phase), 4, number, 5, 4, 6);
+      number++;
+      core_reset_polled($sformatf("core reset after done, phase %0d", phase), phase, 32'h0000_0002);
+    end
+
+    // In a lane round and in a finisher round, with the challenge withheld
+    for (int k = 0; k < 2; k++) begin
+      new_segment(k ? 4 : 6, number, 20, 20, 20);
+      load_streams();
+      eval_beats.delete();
+      eval_lasts.delete();
+      rounds_expected = k ? 3 : 0;
+      start_segment(seg_size, number);
+      wait (eval_beats.size() == rounds_expected + 1);
+      repeat (10) @(posedge ring_clk);
+      read_status(value);
+      check(value == (k ? 32'h0000_0041 : 32'h0000_0011), $sformatf("round %0d outstanding: STATUS %08h", k ? 4 : 1, value));
+      core_reset_polled($sformatf("core reset in round %0d", k ? 4 : 1), 5 * k + 2, value);
+      number++;
+    end
+
+    // Core reset falling during or just after a ring reset, while the ring waits for the core's status
+    for (int k = 0; k < 7; k++) begin
+      run_segment($sformatf("done before ring reset %0d", k), 4, number, 5, 4, 6);
+      number++;
+      poll_start();
+      repeat (3) @(posedge ring_clk);
+      @(negedge ring_clk);
+      from_time  = $realtime;
+      ring_rst_n = 1'b0;
+      fork
+        begin
+          repeat (6) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          #(25.25 + 10.0 * k);
+          core_rst_n = 1'b0;
+          #64;
+          core_rst_n = 1'b1;
+        end
+      join
+      repeat (20) @(posedge ring_clk);
+      poll_stop();
+      flush_streams();
+      // Busy may show after the core reset too, until the core's resent status arrives
+      check_reset_reads($sformatf("core reset %.2f ns into a ring reset", 25.25 + 10.0 * k), from_time,
+                        32'h0000_0002, 32'h0000_0001, 32'h0000_0000, 32'h0000_0001, 32'h0000_0000);
+    end
+
+    run_segment("segment after the resets", 5, number, 10, 10, 10);
+    $display("reset_status: %0d checks", checks);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------------------
   task automatic run_test(string name);
     case (name)
-      "e2e":       test_e2e();
-      "merge":     test_merge();
-      "checks":    test_checks();
-      "resync":    test_resync();
-      "challenge": test_challenge();
-      "latency":   test_latency();
-      "ring":      test_ring();
-      "resets":    test_resets();
-      default:     fail($sformatf("unknown test %s", name));
+      "e2e":            test_e2e();
+      "merge":          test_merge();
+      "checks":         test_checks();
+      "resync":         test_resync();
+      "challenge":      test_challenge();
+      "latency":        test_latency();
+      "ring":           test_ring();
+      "resets":         test_resets();
+      "drain":          test_drain();
+      "reset_transfer": test_reset_transfer();
+      "reset_status":   test_reset_status();
+      default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
