@@ -29,6 +29,20 @@ foreach net [sta::find_all_clk_nets] {
 }
 set_dont_touch [all_registers]
 
+# The repair legalizes around the cells that it sizes and inserts, and may
+# shift a register or clock cell by a site. Each step puts them back before
+# its placement, so that the tree's sinks stay where the base left them.
+set clocked_cells {}
+foreach name $clock_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend clocked_cells $inst
+    }
+  }
+}
+set clocked_cells [lsort -unique $clocked_cells]
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setDoNotTouch 1
@@ -74,18 +88,33 @@ proc net_states {} {
 # ---------------------------------------------------------------------------
 # Placement and routing of a step's changes
 # ---------------------------------------------------------------------------
-# Every cell that a step left alone is LOCKED around the legalizer, so that
-# only new and resized cells move.
+# Registers and clock cells go back to where the step found them and are
+# LOCKED around the legalizer, with every other cell that kept its master
+# and its place. A cell that the repair shifted to make room goes back
+# too, but stays free, so that the legalizer moves as few cells as it can.
 proc place_changed {cells_before} {
   set held {}
+  foreach inst $::clocked_cells {
+    set before [dict get $cells_before [$inst getName]]
+    $inst setLocation {*}[lrange $before 1 2]
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
       continue
     }
-    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    set before [dict get $cells_before $name]
+    if {[lindex $before 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    if {$before eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } else {
+      $inst setLocation {*}[lrange $before 1 2]
+      $inst setOrient [lindex $before 3]
     }
   }
   detailed_placement
@@ -293,6 +322,88 @@ proc eco_patch_rename {old_name new_name} {
 source $env(ECO_EDITS)
 set patch_cells $eco_patch_cells
 
+# Registers have only an inverted output here, so a register's true
+# signal comes from an inverter that the base placed for the bulk of its
+# loads, which may stand far off the path from the register to an output
+# port. A new gate of an output port's fan-in that reads such an inverter,
+# through buffers, more than 50 um from the register reads instead a new
+# inverter beside the register.
+set far_inverter [expr {round(50 * $dbu)}]
+set register_taps 0
+set tap_cells {}
+dict for {gate_name net_names} $patch_near {
+  set gate [$block findInst $gate_name]
+  set near_names {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    set inverter ""
+    set current $net
+    while {1} {
+      set driver ""
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match {BUFx*} [[$driver getMaster] getName]]} {
+        break
+      }
+      set current [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "" && [string match {INVx*} [[$driver getMaster] getName]]} {
+      set inverter $driver
+    }
+    set register ""
+    if {$inverter ne ""} {
+      set source [[$inverter findITerm A] getNet]
+      while {$source ne "NULL"} {
+        set driver ""
+        foreach iterm [$source getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match {BUFx*} [[$driver getMaster] getName]]} {
+          break
+        }
+        set source [[$driver findITerm A] getNet]
+      }
+      if {$driver ne "" && [[$driver getMaster] isSequential]} {
+        set register $driver
+      }
+    }
+    if {$register eq ""} {
+      lappend near_names $name
+      continue
+    }
+    lassign [$register getLocation] rx ry
+    lassign [$inverter getLocation] ix iy
+    if {abs($rx - $ix) + abs($ry - $iy) <= $far_inverter} {
+      lappend near_names $name
+      continue
+    }
+    set tap_name "[$register getName]_tap[incr register_taps]"
+    regsub -all {[^A-Za-z0-9_]} $tap_name _ tap_name
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_L] $tap_name]
+    set tap_net [odb::dbNet_create $block "${tap_name}_Y"]
+    [$tap findITerm A] connect $source
+    [$tap findITerm Y] connect $tap_net
+    $tap setLocation $rx $ry
+    $tap setPlacementStatus PLACED
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+        $iterm disconnect
+        $iterm connect $tap_net
+        dict set patch_pins [list $gate_name [[$iterm getMTerm] getName]] 1
+      }
+    }
+    lappend tap_cells $tap
+    lappend near_names [$tap_net getName]
+  }
+  dict set patch_near $gate_name $near_names
+}
+puts "eco: $register_taps output paths read a new inverter beside their register"
+
 # New gates start beside the driver of a port path's net that they read,
 # or else at the median of the placed cells that they drive, or of all they
 # connect where they drive only new gates. The legalizer finds them a site
@@ -356,6 +467,7 @@ foreach inst [lreverse $patch_cells] {
   }
   $inst setPlacementStatus PLACED
 }
+lappend patch_cells {*}$tap_cells
 # A copied gate whose loads lie in two places far apart gets a copy beside
 # the far group, which reads the same signals. The base buffered those
 # signals across the die already, so the copy can read a buffered copy
@@ -561,9 +673,28 @@ foreach name [dict keys $patch_dropped] {
 
 puts "eco: patch added [llength $patch_cells] gates, $swept gates lost their loads and stay"
 
-# Patch gates and their nets, as keys of a dictionary
+# Patch gates and their nets, as keys of a dictionary, with every net that
+# a rewired pin reads and that net's driver, since the new load may lie far
+# from the driver
 proc patch_objects {} {
   set objects [dict create]
+  foreach key [dict keys $::patch_pins] {
+    lassign $key name pin
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    dict set objects net:[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set objects [[$iterm getInst] getName] 1
+      }
+    }
+  }
   foreach name $::patch_names {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -951,7 +1082,13 @@ trim_pads
 place_changed $cells_before
 route_changed $cells_before $nets_before
 
-# Sizing, buffering and hold of the port paths alone
+# Sizing, buffering and hold of the port paths alone. At its default
+# effort and area price the repair stopped with ends 50 to 90 ps short
+# whose wires only buffering could mend, while the die has room and the
+# ECO is held to a cell count, not to area. It therefore runs at high
+# effort with slack priced higher, goes on with the ends in reach when one
+# end cannot gain, and moves no cell for shorter wires.
+set_opt_config -area_per_period 20 -close_reachable 1 -effort high
 extract_for_timing
 set cells_before [cell_states]
 set nets_before  [net_states]
@@ -963,15 +1100,15 @@ repair_design
 # near miss with its finishing steps, since the clock cells are held.
 for {set call 0} {$call < 12} {incr call} {
   set before [sta::worst_slack -max]
-  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_cell_moves
   if {[sta::worst_slack -max] >= 0 || [sta::worst_slack -max] - $before < 1e-12} {
     break
   }
 }
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 0 -skip_cell_moves
 }
-repair_timing -hold -hold_margin $port_hold_margin
+repair_timing -hold -hold_margin $port_hold_margin -skip_cell_moves
 foreach object $held {
   $object setDoNotTouch 0
 }
