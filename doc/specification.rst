@@ -861,7 +861,8 @@ existing clock leaves and scan chains.
 The stage finds the column, the spine, the pins and the clock tree by query,
 so it depends on no instance or net name of a particular base layout beyond
 the RTL's port and register names. The figures of sections 12.1 to 12.4
-were measured on layout L5, and section 12.9 gives those of layout L6.
+were measured on layout L5, section 12.9 gives those of layout L6 and
+section 12.12 those of layout L7.
 
 12.1 Pins
 ---------
@@ -889,7 +890,10 @@ c        ``in_c_tdata[0]`` to ``in_c_tdata[63]``, ``in_c_tlast``,   M5
          ``in_c_tvalid``, ``in_c_tready``
 =======  =========================================================  ===========
 
-On L5 and L6 the pins run from x = 2.30 um to x = 27.90 um.
+On L5 and L6 the pins run from x = 2.30 um to x = 27.90 um. On L7 the base
+places ``test_mode`` at x = 28.72 um, so the pins step past it, with
+``in_c_tlast`` at 27.66 um and ``in_c_tvalid`` at 29.78 um, and run from
+x = 2.32 um to x = 29.92 um.
 
 12.2 Route and buffering
 ------------------------
@@ -986,11 +990,21 @@ buffers of failing paths that drive at most two loads within 10 um, where
 the patched load enables as well, while the 280 um ingest wire gives their
 hold. It then mends slew and load limits, sizes and buffers the failing
 paths against the budgets with the top's setup margin of 15 ps added on the
-port paths, and repairs their hold. On extracted wires one call of the
-setup repair changes a few cells at a time for five rounds, so it is called
-again while it gains (three calls on L6). Apart from the edits of section
-12.5, no logic is rebuilt, no register is copied and no register, clock
-buffer, clock gate or lane is sized or moved. The port paths keep 5 ps of
+port paths, and repairs their hold. The cells that may change are those of
+the failing paths, the patch's gates and nets, and every net that a
+rewired pin reads with its driver, since the new load may stand far from
+that driver. On extracted wires one call of the setup repair changes a few
+cells at a time for five rounds, so it is called again while it gains. At
+its default effort and area price the repair stopped on L7 with ends 50 to
+90 ps short on wires that only buffering could mend, so it runs at high
+effort, with 1% of the period priced at 20% of area (the ECO is held to a
+cell count, not to area) and going on with the ends in reach when one end
+cannot gain. Apart from the edits of section 12.5, no logic is rebuilt, no
+register is copied and no register, clock buffer, clock gate or lane is
+sized or moved. The repair's own legalization may still shift a neighbour
+by a site, a register included, so each step puts registers and clock
+cells back where it found them and locks them, and puts back the other
+cells that the repair shifted, left free for the legalizer. The port paths keep 5 ps of
 hold in hand in place of the flow's 10 ps. By the library's ratio of
 section 12.3 the window on the transcript inputs is about 40 ps, wider
 than one pad step, so the flow's 10 ps would fit as well.
@@ -1066,6 +1080,13 @@ stage therefore places and connects the copied gates by three rules.
   output take no new load. A pin that reads an input port reads the
   port's buffer instead, so every signal port still meets a buffer and
   nothing else; the stage stops if one does not.
+
+The registers have an inverting output only, so a register's true signal
+comes from an inverter that the base placed for the bulk of its loads.
+Where a new gate of an output port's fan-in reads such an inverter, through
+buffers, more than 50 um from the register, it reads instead a new INVx4
+beside the register. On L7 the true signal of ``out_valid_q`` came from an
+inverter 114 um west of the register and of the ``tr_eval_tvalid`` pin.
 
 Gates that the patch leaves without a load stay in place with their inputs
 connected, as in a metal-only ECO, and only their output nets are removed.
@@ -1294,3 +1315,40 @@ Its equiv and rtl checks prove the ECO netlist, gatesim passes all 24 bench
 runs on it, power reads 611.8 mW and static drop 1.07% (VDD) and 1.04%
 (VSS). The project's flat timing at the final budgets, reset from X, scan
 shift and targets checks pass on the same layout.
+
+12.12 ECO on layout L7
+----------------------
+
+The top RTL was repaired after release 1.0, and the base was laid out again
+as layout L7. The stage as described in sections 12.2 to 12.5 ran on it at
+4 threads, and ``make check-eco`` measured the results given in the table
+below (setup and hold slack in ps; run record "Top RTL faults repaired,
+layout L7").
+
+=======================================  ==================================
+Figure                                   ECO on L7
+=======================================  ==================================
+Logic                                    proved equal to the patched RTL's
+                                         netlist
+Ingest inputs at 500 ps, SS              +23.8 / +37.7
+Ingest ready at 500 ps, SS               +102.7 / +259.6
+Ingest inputs and ready at FF            +207.5 / +29.4, +267.3 / +137.7
+Transcript inputs at 650 ps, SS          +16.0 / +46.9
+Transcript outputs at 650 ps, SS         +62.3 / +135.9
+Transcript inputs and outputs at FF      +162.5 / +2.3, +198.0 / +63.2
+Whole top, the stage's own timing        setup +4.1, hold +2.1
+Top cells added, removed, resized or     2,100: 1,333 added, 319 removed,
+moved                                    270 resized, 294 moved
+Clock tree                               nets, wires, cells, places and
+                                         sinks unchanged
+Lanes                                    unchanged in place, views and GDS
+Scan chains                              no new flop, top chains at most
+                                         638 flops
+=======================================  ==================================
+
+Every port group meets its final budget at SS and FF, but the stage breaks
+its cell limit by 100 cells. On L7 the patch copies 483 gates where it
+copied 347 on L6, because fewer base gates could be rewired in place, and
+the setup repair adds 584 buffers, most of them in the merger's logic at
+the west end, whose legalization shifts 294 base cells. The transcript
+inputs keep 2.3 ps of hold at FF, under the stage's aim of 5 ps.
