@@ -35,33 +35,32 @@ that ``make top`` builds, with the ingest pins on the west edge and the base
 port budgets. The ECO revision is a scripted stage on the routed base
 (specification, section 12). It moves the ingest pins to the south edge and
 tightens the ingest and transcript budgets to their final values, with the
-outline, the lanes, the clock tree and every other pin unchanged. Both
-revisions give SIGNOFF PASS on layout L6 in the release runs of release 1.0
-(commit 0feecc9), each held to the release bars, and the README gives the
-status of each check.
+outline, the lanes, the clock tree and every other pin unchanged. On
+layout L7 the base revision gives SIGNOFF PASS. The ECO revision on L7
+meets its final budgets but breaks its cell limit, so it is not signed off,
+and the README gives the status of each check.
 
-The figures of these notes were read from the final layouts L6 of the base
-revision (run record "Clock tree and hold repair (layout L6)") and of the ECO
-revision on it (run record "ECO logic proved on layout L6"), unless a
-section says otherwise.
+The figures of these notes were read from the final layouts L7 of the base
+revision and of the ECO revision on it (run record "Top RTL faults
+repaired, layout L7"), unless a section says otherwise.
 
 2. Outline and pin edges
 ========================
 
 Both revisions have the outline of section 1, with the core 1.296 um inside
 the die on every side. The signal pins lie on the edges given in the table
-below, with the spans that layout L6 gives them.
+below, with the spans that layout L7 gives them.
 
 =====================================  =====  ===========  ===================  ======  =====================
-Pins                                   Count  Edge, base   Edge, ECO            Layers  Span on L6 (um)
+Pins                                   Count  Edge, base   Edge, ECO            Layers  Span on L7 (um)
 =====================================  =====  ===========  ===================  ======  =====================
 ``in_a_*``, ``in_b_*``, ``in_c_*``     201    west         south, west end      M4, M6  y 195.852 to 283.212
-``core_clk``, ``core_rst_n``           2      west         west                 M6      y 253.328, 281.744
-``tr_chal_*``                          126    east         east                 M4, M6  y 238.096 to 277.068
-``tr_eval_*``                          251    east         east                 M4, M6  y 205.712 to 270.540
-``ring_in_*``, ``ring_out_*``          98     north        north                M5, M7  x 27.152 to 34.448
-``ring_clk``, ``ring_rst_n``           2      north        north                M7, M5  x 29.584, 32.172
-``test_mode``, ``scan_en``             2      south        south                M5      x 32.172, 701.964
+``core_clk``, ``core_rst_n``           2      west         west                 M4      y 258.636, 282.540
+``tr_chal_*``                          126    east         east                 M4, M6  y 243.180 to 271.248
+``tr_eval_*``                          251    east         east                 M4, M6  y 200.460 to 266.508
+``ring_in_*``, ``ring_out_*``          98     north        north                M5, M7  x 27.180 to 34.960
+``ring_clk``, ``ring_rst_n``           2      north        north                M7      x 29.968, 28.560
+``test_mode``, ``scan_en``             2      south        south                M5      x 28.716, 697.548
 ``scan_in``, ``scan_out``              304    south        south                M5, M7  x 40.812 to 938.508
 =====================================  =====  ===========  ===================  ======  =====================
 
@@ -71,7 +70,8 @@ column, beside the register ring's port buffers, and the scan pins are
 spread along the south edge. In the ECO revision the ingest pins stand on
 the south edge below the west end column, alternating between M5 and M7 in
 the order of the specification, section 12.1, from x = 2.316 um to
-x = 27.900 um, west of ``test_mode``. The pin order of each
+x = 29.916 um, stepping past ``test_mode`` between ``in_c_tlast`` and
+``in_c_tvalid``. The pin order of each
 revision is given in sections 9 and 10, and the supply pins in section 5.
 
 3. Timing at the boundary
@@ -94,9 +94,8 @@ Inputs are driven by a BUFx4_ASAP7_75t_R and outputs carry 4 fF in every
 mode. The reset pins are asynchronous in the functional mode (section 4).
 The shift and capture modes time the scan ports at 500 ps and the reset
 pins as synchronous inputs at 500 ps, and both test modes keep the base
-constraints in the ECO revision. On layout L6 the ECO revision meets its final
-budgets at SS and FF by its own check and in flat timing (specification,
-section 12.11).
+constraints in the ECO revision. On layout L7 the ECO revision meets its
+final budgets at SS and FF by its own check (specification, section 12.12).
 
 The lane boundary lies inside the block. Every lane port is registered on
 both sides, so no budget is shared across it and chip integration sees none
@@ -112,8 +111,8 @@ the clock-tree-path arcs of the Liberty views of section 7.
 ==========  ====================  =================  ==================  =====================
 Clock       Pin                   Functional mode    Shift and capture   Units
 ==========  ====================  =================  ==================  =====================
-core_clk    west, M6, y 253.328   1.0 GHz            10 ns               all but the ring
-ring_clk    north, M7, x 29.584   100 MHz            10 ns               register ring
+core_clk    west, M4, y 258.636   1.0 GHz            10 ns               all but the ring
+ring_clk    north, M7, x 29.968   100 MHz            10 ns               register ring
 ==========  ====================  =================  ==================  =====================
 
 The clocks are asynchronous to each other, and the only crossings lie
@@ -142,11 +141,10 @@ straps and to the spine's M5 and M6 straps. The chip's supply reaches the
 block on the M9 straps, and no signal of the block uses M8 or M9.
 
 The static drop limit of 3% of the supply per rail is shared out as 2.0% at
-the top and 1.0% inside a lane. The drops that ``make check-targets`` read
-on L6 from the levels' sign-off runs are given in the table below (lane run
-4 and top run 10; the release runs of both levels read the same). Sign-off held every M9 strap at the supply along its
-whole length, so the drop of the chip's own grid and bumps comes on top of
-these figures.
+the top and 1.0% inside a lane. The drops that ``make check-targets`` read on
+L7 from the levels' sign-off runs are given in the table below. Sign-off held
+every M9 strap at the supply along its whole length, so the drop of the chip's
+own grid and bumps comes on top of these figures.
 
 =============  =======  =======  ======
 Level          VDD      VSS      Limit
@@ -157,7 +155,7 @@ Sum            1.48%    1.49%    3%
 =============  =======  =======  ======
 
 The drops rest on the block's power at the typical corner with the
-workload's activity, 75.36 mW a lane and 611.63 mW for the block with its
+workload's activity, 75.36 mW a lane and 611.69 mW for the block with its
 lanes, in which every SRAM counts at 3 mW (section 8).
 
 6. Scan ports
@@ -176,7 +174,7 @@ Port            Dir   Width  Function
 
 Bit k of ``scan_in`` and ``scan_out`` is chain k, numbered as in the
 specification, section 8 (16 chains for each lane, 23 core_clk chains of
-the top and one ring_clk chain). The chain lengths on layout L6 are given
+the top and one ring_clk chain). The chain lengths on layout L7 are given
 in the table below, as the scan shift simulation traced them.
 
 ===============  ==========  ====================
@@ -269,9 +267,9 @@ The figures below do, and are estimates.
 Figure                                   Value                            Part that rests on the SRAM model
 =======================================  ===============================  =====================================
 Lane setup and hold slack, sign-off      setup +27.3 ps, hold +10.1 ps    SRAM read and write paths
-Flat timing of the block                 setup +13.5 ps, hold +10.1 ps    SRAM paths inside the lanes
+Flat timing of the block                 setup +5.1 ps, hold +10.1 ps     SRAM paths inside the lanes
 Lane power, typical corner               75.36 mW                         33 mW of the eleven SRAMs
-Block power with its lanes               611.63 mW                        264 mW of the 88 SRAMs
+Block power with its lanes               611.69 mW                        264 mW of the 88 SRAMs
 Static drop                              section 5                        the SRAMs' share of the current
 =======================================  ===============================  =====================================
 
@@ -279,7 +277,7 @@ Static drop                              section 5                        the SR
 ===========================
 
 The tables of this section are generated by ``scripts/pin_order.py`` from
-the base revision's final DEF, layout L6
+the base revision's final DEF, layout L7
 (``build/flow/scu_top/final/scu_top.def``), as ``make pin-order`` writes
 them to ``build/handoff/scu_top/pin_order.rst``. They are reproduced here
 unchanged and are generated again whenever the layout changes. A position
@@ -287,16 +285,16 @@ is the centre of the pin's shape along its edge, measured from the die's
 lower left corner.
 
 .. Generated by scripts/pin_order.py from build/flow/scu_top/final/scu_top.def
-   (sha256 71c85046e17390a4); regenerate rather than edit.
+   (sha256 d6c2b2057b431d21); regenerate rather than edit.
 
 The signal pins of ``scu_top`` lie on the edges as listed below.
 
 =====  ====  ======  ==========  =========
 Edge   Pins  Layers  First (um)  Last (um)
 =====  ====  ======  ==========  =========
-north  100   M5, M7  27.152      34.448
-east   377   M4, M6  205.712     277.068
-south  306   M5, M7  32.172      938.508
+north  100   M5, M7  27.180      34.960
+east   377   M4, M6  200.460     271.248
+south  306   M5, M7  28.716      938.508
 west   203   M4, M6  195.852     283.212
 =====  ====  ======  ==========  =========
 
@@ -309,106 +307,106 @@ in x.
 =====  =====================  ===  =====  ======
 Order  Pin                    Dir  Layer  x (um)
 =====  =====================  ===  =====  ======
-1      ``ring_out_data[39]``  out  M7     27.152
-2      ``ring_out_data[38]``  out  M5     27.180
-3      ``ring_out_data[36]``  out  M5     27.276
-4      ``ring_out_data[47]``  out  M7     27.280
-5      ``ring_out_data[37]``  out  M5     27.372
-6      ``ring_in_data[39]``   in   M7     27.408
-7      ``ring_out_data[35]``  out  M5     27.468
-8      ``ring_out_data[34]``  out  M7     27.536
-9      ``ring_in_data[38]``   in   M5     27.564
-10     ``ring_in_data[36]``   in   M5     27.660
-11     ``ring_in_data[37]``   in   M7     27.664
-12     ``ring_in_data[35]``   in   M5     27.756
-13     ``ring_in_data[34]``   in   M7     27.792
-14     ``ring_out_data[33]``  out  M5     28.044
-15     ``ring_in_valid``      in   M7     28.048
-16     ``ring_in_data[42]``   in   M5     28.428
-17     ``ring_in_data[33]``   in   M7     28.432
-18     ``ring_in_data[45]``   in   M5     28.620
-19     ``ring_in_data[46]``   in   M7     28.688
-20     ``ring_out_data[42]``  out  M5     28.716
-21     ``ring_in_data[44]``   in   M5     28.812
-22     ``ring_in_data[47]``   in   M7     28.816
-23     ``ring_out_data[10]``  out  M5     28.908
-24     ``ring_in_data[40]``   in   M7     28.944
-25     ``ring_out_data[15]``  out  M5     29.004
-26     ``ring_out_data[13]``  out  M7     29.072
-27     ``ring_out_data[40]``  out  M5     29.100
-28     ``ring_out_data[12]``  out  M7     29.200
-29     ``ring_out_data[44]``  out  M7     29.328
-30     ``ring_out_data[46]``  out  M5     29.388
-31     ``ring_out_data[45]``  out  M7     29.456
-32     ``ring_out_data[11]``  out  M5     29.484
-33     ``ring_in_data[41]``   in   M5     29.580
-34     ``ring_clk``           in   M7     29.584
-35     ``ring_out_data[41]``  out  M5     29.676
-36     ``ring_in_data[43]``   in   M7     29.712
-37     ``ring_in_data[10]``   in   M5     29.772
-38     ``ring_in_data[11]``   in   M7     29.840
-39     ``ring_out_valid``     out  M5     29.868
-40     ``ring_out_data[43]``  out  M5     29.964
-41     ``ring_in_data[15]``   in   M7     29.968
-42     ``ring_in_data[13]``   in   M5     30.060
-43     ``ring_in_data[12]``   in   M7     30.096
-44     ``ring_in_data[32]``   in   M5     30.156
-45     ``ring_in_data[9]``    in   M7     30.224
-46     ``ring_in_data[0]``    in   M5     30.252
-47     ``ring_out_data[32]``  out  M5     30.348
-48     ``ring_in_data[3]``    in   M7     30.352
-49     ``ring_out_data[0]``   out  M5     30.732
-50     ``ring_in_data[4]``    in   M5     30.828
-51     ``ring_in_data[14]``   in   M7     30.864
-52     ``ring_in_data[8]``    in   M5     30.924
-53     ``ring_in_data[1]``    in   M7     30.992
-54     ``ring_in_data[2]``    in   M5     31.020
-55     ``ring_out_data[9]``   out  M5     31.116
-56     ``ring_in_data[5]``    in   M5     31.308
-57     ``ring_in_data[7]``    in   M7     31.376
-58     ``ring_in_data[6]``    in   M5     31.404
-59     ``ring_out_data[3]``   out  M5     31.500
-60     ``ring_out_data[5]``   out  M7     31.504
-61     ``ring_in_data[16]``   in   M5     31.596
-62     ``ring_in_data[17]``   in   M7     31.632
-63     ``ring_out_data[6]``   out  M5     31.692
-64     ``ring_in_data[18]``   in   M7     31.760
-65     ``ring_out_data[16]``  out  M5     31.788
-66     ``ring_out_data[17]``  out  M5     31.884
-67     ``ring_out_data[7]``   out  M7     31.888
-68     ``ring_out_data[4]``   out  M5     31.980
-69     ``ring_in_data[19]``   in   M7     32.016
-70     ``ring_out_data[18]``  out  M5     32.076
-71     ``ring_out_data[8]``   out  M7     32.144
-72     ``ring_rst_n``         in   M5     32.172
-73     ``ring_out_data[14]``  out  M5     32.268
-74     ``ring_out_data[19]``  out  M7     32.272
-75     ``ring_out_data[1]``   out  M5     32.364
-76     ``ring_in_data[20]``   in   M7     32.400
-77     ``ring_out_data[2]``   out  M5     32.460
-78     ``ring_out_data[20]``  out  M5     32.652
-79     ``ring_in_data[31]``   in   M7     33.296
-80     ``ring_in_data[21]``   in   M5     33.324
-81     ``ring_in_data[29]``   in   M5     33.420
-82     ``ring_out_data[21]``  out  M7     33.424
-83     ``ring_in_data[24]``   in   M5     33.516
-84     ``ring_in_data[25]``   in   M7     33.552
-85     ``ring_in_data[27]``   in   M5     33.612
-86     ``ring_in_data[28]``   in   M7     33.680
-87     ``ring_in_data[30]``   in   M5     33.708
-88     ``ring_in_data[23]``   in   M5     33.804
-89     ``ring_in_data[26]``   in   M7     33.808
-90     ``ring_in_data[22]``   in   M5     33.900
-91     ``ring_out_data[24]``  out  M7     33.936
-92     ``ring_out_data[27]``  out  M5     33.996
-93     ``ring_out_data[23]``  out  M7     34.064
-94     ``ring_out_data[25]``  out  M5     34.092
-95     ``ring_out_data[26]``  out  M5     34.188
-96     ``ring_out_data[22]``  out  M7     34.192
-97     ``ring_out_data[29]``  out  M5     34.284
-98     ``ring_out_data[28]``  out  M7     34.320
-99     ``ring_out_data[30]``  out  M5     34.380
-100    ``ring_out_data[31]``  out  M7     34.448
+1      ``ring_out_data[42]``  out  M5     27.180
+2      ``ring_out_data[34]``  out  M5     27.276
+3      ``ring_out_data[47]``  out  M7     27.280
+4      ``ring_out_data[38]``  out  M5     27.372
+5      ``ring_in_data[38]``   in   M7     27.408
+6      ``ring_out_data[39]``  out  M5     27.468
+7      ``ring_out_data[36]``  out  M7     27.536
+8      ``ring_in_data[34]``   in   M5     27.564
+9      ``ring_out_data[37]``  out  M5     27.660
+10     ``ring_out_data[35]``  out  M7     27.664
+11     ``ring_in_data[39]``   in   M5     27.756
+12     ``ring_in_data[37]``   in   M7     27.792
+13     ``ring_in_data[44]``   in   M5     27.852
+14     ``ring_in_data[42]``   in   M7     27.920
+15     ``ring_in_data[36]``   in   M5     27.948
+16     ``ring_in_data[35]``   in   M5     28.044
+17     ``ring_in_data[45]``   in   M7     28.048
+18     ``ring_in_valid``      in   M5     28.236
+19     ``ring_in_data[46]``   in   M5     28.332
+20     ``ring_rst_n``         in   M7     28.560
+21     ``ring_in_data[47]``   in   M5     28.620
+22     ``ring_out_data[45]``  out  M7     28.688
+23     ``ring_out_data[44]``  out  M5     28.716
+24     ``ring_out_data[9]``   out  M7     28.816
+25     ``ring_out_data[41]``  out  M5     28.908
+26     ``ring_out_data[46]``  out  M7     28.944
+27     ``ring_in_data[41]``   in   M5     29.004
+28     ``ring_in_data[40]``   in   M5     29.196
+29     ``ring_out_data[40]``  out  M7     29.200
+30     ``ring_in_data[43]``   in   M7     29.456
+31     ``ring_in_data[9]``    in   M5     29.484
+32     ``ring_in_data[0]``    in   M5     29.580
+33     ``ring_in_data[10]``   in   M7     29.584
+34     ``ring_in_data[11]``   in   M5     29.676
+35     ``ring_in_data[3]``    in   M7     29.712
+36     ``ring_in_data[33]``   in   M5     29.772
+37     ``ring_out_data[43]``  out  M7     29.840
+38     ``ring_in_data[8]``    in   M5     29.868
+39     ``ring_in_data[32]``   in   M5     29.964
+40     ``ring_clk``           in   M7     29.968
+41     ``ring_out_data[33]``  out  M5     30.060
+42     ``ring_out_valid``     out  M7     30.096
+43     ``ring_out_data[3]``   out  M5     30.156
+44     ``ring_out_data[32]``  out  M7     30.224
+45     ``ring_out_data[0]``   out  M5     30.252
+46     ``ring_in_data[15]``   in   M7     30.352
+47     ``ring_out_data[10]``  out  M5     30.444
+48     ``ring_in_data[1]``    in   M7     30.480
+49     ``ring_in_data[12]``   in   M5     30.540
+50     ``ring_in_data[13]``   in   M7     30.608
+51     ``ring_in_data[2]``    in   M5     30.636
+52     ``ring_in_data[14]``   in   M5     30.732
+53     ``ring_out_data[11]``  out  M7     30.736
+54     ``ring_in_data[4]``    in   M5     30.828
+55     ``ring_out_data[8]``   out  M7     30.864
+56     ``ring_in_data[5]``    in   M7     31.120
+57     ``ring_in_data[6]``    in   M5     31.212
+58     ``ring_in_data[7]``    in   M7     31.248
+59     ``ring_out_data[5]``   out  M5     31.308
+60     ``ring_out_data[6]``   out  M7     31.376
+61     ``ring_out_data[7]``   out  M5     31.404
+62     ``ring_out_data[1]``   out  M7     31.760
+63     ``ring_out_data[2]``   out  M5     31.788
+64     ``ring_out_data[14]``  out  M5     31.884
+65     ``ring_out_data[12]``  out  M7     31.888
+66     ``ring_out_data[15]``  out  M5     31.980
+67     ``ring_out_data[13]``  out  M7     32.016
+68     ``ring_out_data[4]``   out  M5     32.076
+69     ``ring_in_data[24]``   in   M7     32.144
+70     ``ring_in_data[22]``   in   M5     32.172
+71     ``ring_in_data[23]``   in   M5     32.268
+72     ``ring_in_data[26]``   in   M7     32.272
+73     ``ring_out_data[22]``  out  M5     32.364
+74     ``ring_out_data[24]``  out  M7     32.400
+75     ``ring_out_data[23]``  out  M5     32.460
+76     ``ring_out_data[26]``  out  M7     32.528
+77     ``ring_in_data[16]``   in   M5     33.036
+78     ``ring_in_data[31]``   in   M7     33.296
+79     ``ring_out_data[16]``  out  M5     33.324
+80     ``ring_out_data[31]``  out  M7     33.552
+81     ``ring_in_data[20]``   in   M7     33.808
+82     ``ring_out_data[20]``  out  M5     33.996
+83     ``ring_in_data[28]``   in   M7     34.064
+84     ``ring_in_data[18]``   in   M5     34.092
+85     ``ring_in_data[25]``   in   M5     34.188
+86     ``ring_in_data[27]``   in   M7     34.192
+87     ``ring_in_data[17]``   in   M5     34.284
+88     ``ring_in_data[29]``   in   M7     34.320
+89     ``ring_in_data[30]``   in   M5     34.380
+90     ``ring_in_data[21]``   in   M7     34.448
+91     ``ring_in_data[19]``   in   M5     34.476
+92     ``ring_out_data[28]``  out  M5     34.572
+93     ``ring_out_data[18]``  out  M7     34.576
+94     ``ring_out_data[25]``  out  M5     34.668
+95     ``ring_out_data[27]``  out  M7     34.704
+96     ``ring_out_data[17]``  out  M5     34.764
+97     ``ring_out_data[29]``  out  M7     34.832
+98     ``ring_out_data[30]``  out  M5     34.860
+99     ``ring_out_data[21]``  out  M5     34.956
+100    ``ring_out_data[19]``  out  M7     34.960
 =====  =====================  ===  =====  ======
 
 9.2 East edge
@@ -420,383 +418,383 @@ in y.
 =====  ======================  ===  =====  =======
 Order  Pin                     Dir  Layer  y (um)
 =====  ======================  ===  =====  =======
-1      ``tr_eval_tdata[89]``   out  M6     205.712
-2      ``tr_eval_tdata[58]``   out  M4     205.740
-3      ``tr_eval_tdata[59]``   out  M4     205.836
-4      ``tr_eval_tdata[79]``   out  M6     205.840
-5      ``tr_eval_tdata[90]``   out  M4     205.932
-6      ``tr_eval_tdata[82]``   out  M6     205.968
-7      ``tr_eval_tdata[73]``   out  M4     206.028
-8      ``tr_eval_tdata[91]``   out  M6     206.096
-9      ``tr_eval_tdata[84]``   out  M4     206.124
-10     ``tr_eval_tdata[56]``   out  M4     206.220
-11     ``tr_eval_tdata[92]``   out  M6     206.224
-12     ``tr_eval_tdata[57]``   out  M4     206.316
-13     ``tr_eval_tdata[54]``   out  M6     206.352
-14     ``tr_eval_tdata[78]``   out  M4     206.412
-15     ``tr_eval_tdata[86]``   out  M6     206.480
-16     ``tr_eval_tdata[87]``   out  M6     206.608
-17     ``tr_eval_tdata[83]``   out  M6     206.992
-18     ``tr_eval_tdata[63]``   out  M4     208.044
-19     ``tr_eval_tdata[187]``  out  M6     208.528
-20     ``tr_eval_tdata[181]``  out  M4     208.716
-21     ``tr_eval_tdata[206]``  out  M6     208.784
-22     ``tr_eval_tdata[210]``  out  M4     208.812
-23     ``tr_eval_tdata[214]``  out  M6     209.296
-24     ``tr_eval_tdata[183]``  out  M6     209.424
-25     ``tr_eval_tdata[178]``  out  M4     209.484
-26     ``tr_eval_tdata[213]``  out  M4     209.580
-27     ``tr_eval_tdata[211]``  out  M4     209.676
-28     ``tr_eval_tdata[208]``  out  M4     209.772
-29     ``tr_eval_tdata[202]``  out  M6     209.808
-30     ``tr_eval_tdata[203]``  out  M4     209.868
-31     ``tr_eval_tdata[216]``  out  M4     210.540
-32     ``tr_eval_tdata[207]``  out  M4     210.924
-33     ``tr_eval_tdata[182]``  out  M6     211.216
-34     ``tr_eval_tdata[180]``  out  M4     211.596
-35     ``tr_eval_tdata[197]``  out  M6     212.496
-36     ``tr_eval_tdata[80]``   out  M6     212.624
-37     ``tr_eval_tdata[215]``  out  M4     212.844
-38     ``tr_eval_tdata[204]``  out  M4     213.228
-39     ``tr_eval_tdata[188]``  out  M6     213.904
-40     ``tr_eval_tdata[45]``   out  M6     214.288
-41     ``tr_eval_tdata[76]``   out  M4     214.380
-42     ``tr_eval_tdata[64]``   out  M6     214.544
-43     ``tr_eval_tdata[169]``  out  M4     214.572
-44     ``tr_eval_tdata[74]``   out  M6     215.184
-45     ``tr_eval_tdata[198]``  out  M4     215.244
-46     ``tr_eval_tdata[200]``  out  M6     215.696
-47     ``tr_eval_tdata[88]``   out  M4     216.492
-48     ``tr_eval_tdata[179]``  out  M6     217.104
-49     ``tr_eval_tdata[209]``  out  M4     217.548
-50     ``tr_eval_tdata[55]``   out  M4     217.932
-51     ``tr_eval_tdata[85]``   out  M6     218.000
-52     ``tr_eval_tdata[75]``   out  M4     219.180
-53     ``tr_eval_tdata[199]``  out  M6     219.664
-54     ``tr_eval_tdata[186]``  out  M4     220.140
-55     ``tr_eval_tdata[201]``  out  M6     220.176
-56     ``tr_eval_tdata[77]``   out  M4     220.428
-57     ``tr_eval_tdata[62]``   out  M6     220.432
-58     ``tr_eval_tdata[19]``   out  M4     220.620
-59     ``tr_eval_tdata[60]``   out  M4     220.908
-60     ``tr_eval_tdata[143]``  out  M4     221.484
-61     ``tr_eval_tdata[184]``  out  M4     222.540
-62     ``tr_eval_tdata[67]``   out  M6     222.864
-63     ``tr_eval_tdata[195]``  out  M4     223.212
-64     ``tr_eval_tdata[189]``  out  M6     223.376
-65     ``tr_eval_tdata[185]``  out  M4     223.500
-66     ``tr_eval_tdata[65]``   out  M6     223.504
-67     ``tr_eval_tdata[61]``   out  M6     223.760
-68     ``tr_eval_tdata[191]``  out  M6     224.016
-69     ``tr_eval_tdata[71]``   out  M6     224.656
-70     ``tr_eval_tdata[175]``  out  M4     225.516
-71     ``tr_eval_tdata[196]``  out  M6     225.552
-72     ``tr_eval_tdata[72]``   out  M4     225.900
-73     ``tr_eval_tdata[51]``   out  M6     226.320
-74     ``tr_eval_tdata[212]``  out  M6     226.704
-75     ``tr_eval_tdata[147]``  out  M4     226.764
-76     ``tr_eval_tdata[24]``   out  M6     226.832
-77     ``tr_eval_tdata[148]``  out  M4     227.052
-78     ``tr_eval_tdata[16]``   out  M6     227.984
-79     ``tr_eval_tdata[205]``  out  M4     228.780
-80     ``tr_eval_tdata[81]``   out  M4     228.972
-81     ``tr_eval_tdata[23]``   out  M6     229.008
-82     ``tr_eval_tdata[192]``  out  M4     229.068
-83     ``tr_eval_tdata[140]``  out  M6     229.136
-84     ``tr_eval_tdata[53]``   out  M4     229.356
-85     ``tr_eval_tdata[177]``  out  M6     229.520
-86     ``tr_eval_tdata[68]``   out  M6     229.648
-87     ``tr_eval_tdata[144]``  out  M4     230.508
-88     ``tr_eval_tdata[190]``  out  M4     231.468
-89     ``tr_eval_tdata[66]``   out  M4     231.660
-90     ``tr_eval_tdata[20]``   out  M6     231.696
-91     ``tr_eval_tdata[70]``   out  M4     232.620
-92     ``tr_eval_tdata[174]``  out  M4     232.908
-93     ``tr_eval_tdata[50]``   out  M6     232.976
-94     ``tr_eval_tdata[142]``  out  M4     233.196
-95     ``tr_eval_tdata[17]``   out  M6     233.232
-96     ``tr_eval_tdata[139]``  out  M4     233.292
-97     ``tr_eval_tdata[194]``  out  M6     234.128
-98     ``tr_eval_tdata[11]``   out  M6     234.512
-99     ``tr_eval_tdata[193]``  out  M4     234.636
-100    ``tr_eval_tdata[173]``  out  M4     234.828
-101    ``tr_eval_tdata[113]``  out  M4     235.020
-102    ``tr_eval_tdata[18]``   out  M6     235.024
-103    ``tr_eval_tdata[237]``  out  M4     235.116
-104    ``tr_eval_tdata[135]``  out  M6     235.280
-105    ``tr_eval_tdata[69]``   out  M4     235.308
-106    ``tr_eval_tdata[141]``  out  M6     235.408
-107    ``tr_eval_tdata[15]``   out  M6     235.664
-108    ``tr_eval_tdata[49]``   out  M6     236.048
-109    ``tr_eval_tdata[145]``  out  M4     237.036
-110    ``tr_eval_tdata[123]``  out  M4     237.228
-111    ``tr_eval_tdata[167]``  out  M6     237.968
-112    ``tr_eval_tdata[172]``  out  M4     238.092
-113    ``tr_chal_tdata[84]``   in   M6     238.096
-114    ``tr_eval_tdata[247]``  out  M4     238.188
-115    ``tr_chal_tdata[87]``   in   M6     238.224
-116    ``tr_chal_tdata[80]``   in   M4     238.284
-117    ``tr_eval_tdata[48]``   out  M6     238.352
-118    ``tr_chal_tdata[83]``   in   M4     238.380
-119    ``tr_chal_tdata[79]``   in   M4     238.476
-120    ``tr_chal_tdata[82]``   in   M6     238.480
-121    ``tr_chal_tdata[86]``   in   M4     238.572
-122    ``tr_chal_tdata[81]``   in   M6     238.608
-123    ``tr_chal_tdata[88]``   in   M4     238.668
-124    ``tr_chal_tdata[85]``   in   M6     238.736
-125    ``tr_chal_tdata[89]``   in   M4     238.764
-126    ``tr_chal_tdata[92]``   in   M6     238.864
-127    ``tr_chal_tdata[90]``   in   M4     238.956
-128    ``tr_eval_tdata[21]``   out  M6     239.120
-129    ``tr_chal_tdata[78]``   in   M4     239.148
-130    ``tr_eval_tdata[43]``   out  M4     239.244
-131    ``tr_chal_tdata[66]``   in   M4     239.340
-132    ``tr_chal_tdata[65]``   in   M6     239.376
-133    ``tr_chal_tdata[63]``   in   M4     239.436
-134    ``tr_chal_tdata[91]``   in   M6     239.504
-135    ``tr_chal_tdata[67]``   in   M4     239.628
-136    ``tr_chal_tdata[72]``   in   M4     239.724
-137    ``tr_chal_tdata[64]``   in   M6     239.760
-138    ``tr_chal_tdata[62]``   in   M4     239.820
-139    ``tr_chal_tdata[69]``   in   M6     239.888
-140    ``tr_chal_tdata[70]``   in   M4     240.012
-141    ``tr_chal_tdata[75]``   in   M6     240.016
-142    ``tr_chal_tdata[68]``   in   M4     240.108
-143    ``tr_eval_tdata[108]``  out  M6     240.144
-144    ``tr_chal_tdata[73]``   in   M4     240.204
-145    ``tr_eval_tdata[232]``  out  M6     240.272
-146    ``tr_chal_tdata[76]``   in   M4     240.300
-147    ``tr_chal_tdata[71]``   in   M4     240.396
-148    ``tr_chal_tdata[74]``   in   M6     240.400
-149    ``tr_chal_tdata[77]``   in   M4     240.492
-150    ``tr_eval_tdata[138]``  out  M4     241.356
-151    ``tr_eval_tdata[171]``  out  M4     242.220
-152    ``tr_eval_tdata[47]``   out  M4     242.700
-153    ``tr_eval_tdata[14]``   out  M6     242.960
-154    ``tr_eval_tdata[137]``  out  M4     242.988
-155    ``tr_eval_tdata[149]``  out  M4     243.276
-156    ``tr_eval_tdata[238]``  out  M4     243.852
-157    ``tr_eval_tdata[114]``  out  M6     243.856
-158    ``tr_eval_tdata[228]``  out  M6     244.112
-159    ``tr_eval_tdata[25]``   out  M4     244.524
-160    ``tr_eval_tdata[13]``   out  M4     245.196
-161    ``tr_eval_tdata[134]``  out  M4     245.868
-162    ``tr_eval_tdata[104]``  out  M6     246.032
-163    ``tr_eval_tdata[160]``  out  M6     246.416
-164    ``tr_eval_tdata[22]``   out  M4     246.636
-165    ``tr_eval_tdata[146]``  out  M6     246.672
-166    ``tr_eval_tdata[130]``  out  M4     246.732
-167    ``tr_eval_tdata[163]``  out  M4     246.828
-168    ``tr_eval_tdata[36]``   out  M4     246.924
-169    ``tr_eval_tdata[109]``  out  M6     247.056
-170    ``tr_eval_tdata[131]``  out  M6     247.184
-171    ``tr_eval_tdata[233]``  out  M4     247.308
-172    ``tr_eval_tdata[39]``   out  M4     247.884
-173    ``tr_eval_tdata[132]``  out  M6     247.952
-174    ``tr_eval_tdata[10]``   out  M4     248.364
-175    ``tr_eval_tdata[7]``    out  M6     248.464
-176    ``tr_eval_tdata[218]``  out  M4     248.844
-177    ``tr_eval_tdata[6]``    out  M6     248.976
-178    ``tr_eval_tdata[246]``  out  M4     249.132
-179    ``tr_eval_tdata[243]``  out  M4     249.516
-180    ``tr_eval_tdata[119]``  out  M6     249.616
-181    ``tr_eval_tdata[225]``  out  M4     249.708
-182    ``tr_eval_tdata[122]``  out  M6     249.744
-183    ``tr_eval_tdata[8]``    out  M6     250.000
-184    ``tr_eval_tdata[94]``   out  M6     250.128
-185    ``tr_eval_tdata[162]``  out  M6     250.896
-186    ``tr_eval_tdata[9]``    out  M4     251.244
-187    ``tr_eval_tdata[229]``  out  M4     251.340
-188    ``tr_eval_tdata[38]``   out  M6     251.408
-189    ``tr_eval_tdata[242]``  out  M4     251.820
-190    ``tr_eval_tdata[157]``  out  M4     252.012
-191    ``tr_eval_tdata[118]``  out  M4     252.204
-192    ``tr_eval_tdata[133]``  out  M6     252.432
-193    ``tr_eval_tdata[105]``  out  M4     252.780
-194    ``tr_eval_tdata[151]``  out  M4     252.972
-195    ``tr_eval_tdata[217]``  out  M4     253.068
-196    ``tr_chal_tdata[112]``  in   M4     253.260
-197    ``tr_chal_tdata[116]``  in   M6     253.328
-198    ``tr_chal_tdata[113]``  in   M4     253.356
-199    ``tr_eval_tdata[93]``   out  M4     253.452
-200    ``tr_eval_tdata[33]``   out  M6     253.456
-201    ``tr_chal_tdata[115]``  in   M4     253.548
-202    ``tr_chal_tdata[111]``  in   M6     253.584
-203    ``tr_chal_tdata[110]``  in   M4     253.644
-204    ``tr_chal_tdata[114]``  in   M6     253.712
-205    ``tr_eval_tdata[150]``  out  M4     253.740
-206    ``tr_chal_tdata[109]``  in   M4     253.836
-207    ``tr_chal_tdata[117]``  in   M6     253.840
-208    ``tr_chal_tdata[118]``  in   M6     253.968
-209    ``tr_chal_tdata[122]``  in   M4     254.028
-210    ``tr_eval_tdata[236]``  out  M6     254.096
-211    ``tr_chal_tdata[123]``  in   M4     254.124
-212    ``tr_chal_tdata[119]``  in   M4     254.220
-213    ``tr_chal_tdata[121]``  in   M6     254.224
-214    ``tr_chal_tdata[120]``  in   M4     254.316
-215    ``tr_eval_tdata[112]``  out  M6     254.608
-216    ``tr_eval_tdata[27]``   out  M6     254.736
-217    ``tr_eval_tdata[164]``  out  M4     254.796
-218    ``tr_chal_tdata[107]``  in   M6     254.864
-219    ``tr_eval_tdata[26]``   out  M4     254.892
-220    ``tr_chal_tdata[105]``  in   M4     254.988
-221    ``tr_chal_tdata[106]``  in   M6     254.992
-222    ``tr_chal_tdata[101]``  in   M4     255.084
-223    ``tr_chal_tdata[108]``  in   M6     255.120
-224    ``tr_eval_tdata[127]``  out  M4     255.180
-225    ``tr_chal_tdata[103]``  in   M6     255.248
-226    ``tr_chal_tdata[104]``  in   M6     255.376
-227    ``tr_chal_tdata[102]``  in   M4     255.468
-228    ``tr_eval_tdata[129]``  out  M4     255.564
-229    ``tr_eval_tdata[5]``    out  M4     255.660
-230    ``tr_eval_tdata[128]``  out  M4     255.756
-231    ``tr_chal_tdata[99]``   in   M6     255.760
-232    ``tr_chal_tdata[94]``   in   M4     255.852
-233    ``tr_chal_tdata[93]``   in   M6     255.888
-234    ``tr_chal_tdata[97]``   in   M4     255.948
-235    ``tr_chal_tdata[95]``   in   M6     256.016
-236    ``tr_chal_tdata[100]``  in   M4     256.044
-237    ``tr_chal_tdata[96]``   in   M4     256.140
-238    ``tr_chal_tdata[98]``   in   M6     256.144
-239    ``tr_eval_tdata[40]``   out  M6     256.272
-240    ``tr_eval_tdata[158]``  out  M4     256.332
-241    ``tr_eval_tdata[101]``  out  M4     257.004
-242    ``tr_eval_tdata[4]``    out  M6     257.040
-243    ``tr_eval_tdata[235]``  out  M4     257.292
-244    ``tr_eval_tdata[111]``  out  M4     257.580
-245    ``tr_eval_tdata[3]``    out  M4     258.156
-246    ``tr_eval_tdata[223]``  out  M4     258.444
-247    ``tr_eval_tdata[34]``   out  M6     258.448
-248    ``tr_eval_tdata[153]``  out  M4     258.540
-249    ``tr_eval_tdata[29]``   out  M6     258.704
-250    ``tr_eval_tdata[176]``  out  M4     259.116
-251    ``tr_eval_tdata[239]``  out  M4     259.788
-252    ``tr_eval_tdata[52]``   out  M6     259.984
-253    ``tr_eval_tdata[99]``   out  M4     260.076
-254    ``tr_eval_tdata[115]``  out  M6     260.240
-255    ``tr_eval_tdata[126]``  out  M4     261.228
-256    ``tr_eval_tdata[152]``  out  M4     261.996
-257    ``tr_eval_tdata[28]``   out  M6     262.032
-258    ``tr_eval_tdata[240]``  out  M6     262.416
-259    ``tr_eval_tdata[161]``  out  M4     262.476
-260    ``tr_eval_tdata[116]``  out  M4     262.860
-261    ``tr_eval_tdata[2]``    out  M6     263.056
-262    ``tr_eval_tlast``       out  M6     263.696
-263    ``tr_eval_tdata[226]``  out  M4     263.820
-264    ``tr_eval_tdata[37]``   out  M4     263.916
-265    ``tr_eval_tready``      in   M6     264.080
-266    ``tr_eval_tvalid``      out  M4     264.108
-267    ``tr_chal_tvalid``      in   M4     264.684
-268    ``tr_chal_tready``      out  M4     264.876
-269    ``tr_eval_tdata[234]``  out  M4     265.452
-270    ``tr_eval_tdata[231]``  out  M6     265.744
-271    ``tr_eval_tdata[110]``  out  M4     265.932
-272    ``tr_eval_tdata[166]``  out  M4     266.412
-273    ``tr_eval_tdata[230]``  out  M4     266.604
-274    ``tr_eval_tdata[220]``  out  M4     266.988
-275    ``tr_eval_tdata[244]``  out  M4     267.372
-276    ``tr_eval_tdata[102]``  out  M6     267.408
-277    ``tr_eval_tdata[222]``  out  M4     267.468
-278    ``tr_eval_tdata[168]``  out  M6     267.536
-279    ``tr_eval_tdata[241]``  out  M4     267.564
-280    ``tr_eval_tdata[165]``  out  M4     267.660
-281    ``tr_eval_tdata[227]``  out  M6     267.664
-282    ``tr_eval_tdata[245]``  out  M4     268.236
-283    ``tr_eval_tdata[219]``  out  M4     268.332
-284    ``tr_eval_tdata[125]``  out  M4     268.428
-285    ``tr_eval_tdata[224]``  out  M6     268.432
-286    ``tr_eval_tdata[124]``  out  M4     268.524
-287    ``tr_eval_tdata[170]``  out  M4     268.620
-288    ``tr_eval_tdata[156]``  out  M6     268.688
-289    ``tr_eval_tdata[221]``  out  M4     268.716
-290    ``tr_eval_tdata[154]``  out  M4     268.812
-291    ``tr_eval_tdata[159]``  out  M6     268.816
-292    ``tr_eval_tdata[136]``  out  M4     268.908
-293    ``tr_eval_tdata[155]``  out  M6     268.944
-294    ``tr_eval_tdata[117]``  out  M4     269.100
-295    ``tr_eval_tdata[96]``   out  M4     269.292
-296    ``tr_eval_tdata[106]``  out  M4     269.388
-297    ``tr_eval_tdata[41]``   out  M6     269.456
-298    ``tr_eval_tdata[30]``   out  M6     269.584
-299    ``tr_eval_tdata[98]``   out  M4     269.676
-300    ``tr_eval_tdata[32]``   out  M6     269.712
-301    ``tr_eval_tdata[95]``   out  M4     269.772
-302    ``tr_eval_tdata[107]``  out  M6     269.840
-303    ``tr_eval_tdata[46]``   out  M4     269.868
-304    ``tr_eval_tdata[31]``   out  M4     269.964
-305    ``tr_eval_tdata[120]``  out  M6     269.968
-306    ``tr_eval_tdata[103]``  out  M4     270.060
-307    ``tr_eval_tdata[100]``  out  M6     270.096
-308    ``tr_eval_tdata[121]``  out  M4     270.156
-309    ``tr_eval_tdata[12]``   out  M6     270.224
-310    ``tr_eval_tdata[35]``   out  M4     270.252
-311    ``tr_eval_tdata[42]``   out  M4     270.348
-312    ``tr_eval_tdata[44]``   out  M6     270.352
-313    ``tr_eval_tdata[0]``    out  M4     270.444
-314    ``tr_eval_tdata[97]``   out  M6     270.480
-315    ``tr_eval_tdata[1]``    out  M4     270.540
-316    ``tr_chal_tdata[55]``   in   M6     272.016
-317    ``tr_chal_tdata[56]``   in   M4     272.076
-318    ``tr_chal_tdata[58]``   in   M6     272.144
-319    ``tr_chal_tdata[57]``   in   M4     272.172
-320    ``tr_chal_tdata[34]``   in   M4     272.364
-321    ``tr_chal_tdata[59]``   in   M6     272.400
-322    ``tr_chal_tdata[35]``   in   M4     272.460
-323    ``tr_chal_tdata[60]``   in   M6     272.528
-324    ``tr_chal_tdata[61]``   in   M4     272.556
-325    ``tr_chal_tdata[38]``   in   M4     272.652
-326    ``tr_chal_tdata[31]``   in   M6     272.656
-327    ``tr_chal_tdata[37]``   in   M4     272.748
-328    ``tr_chal_tdata[33]``   in   M6     272.784
-329    ``tr_chal_tdata[36]``   in   M4     272.844
-330    ``tr_chal_tdata[32]``   in   M4     272.940
-331    ``tr_chal_tdata[42]``   in   M6     273.040
-332    ``tr_chal_tdata[39]``   in   M4     273.132
-333    ``tr_chal_tdata[41]``   in   M6     273.168
-334    ``tr_chal_tdata[40]``   in   M4     273.228
-335    ``tr_chal_tdata[45]``   in   M4     273.324
-336    ``tr_chal_tdata[43]``   in   M4     273.420
-337    ``tr_chal_tdata[44]``   in   M6     273.424
-338    ``tr_chal_tdata[46]``   in   M4     273.516
-339    ``tr_chal_tdata[50]``   in   M6     273.552
-340    ``tr_chal_tdata[49]``   in   M4     273.612
-341    ``tr_chal_tdata[48]``   in   M4     273.708
-342    ``tr_chal_tdata[47]``   in   M4     273.804
-343    ``tr_chal_tdata[53]``   in   M4     273.900
-344    ``tr_chal_tdata[54]``   in   M6     273.936
-345    ``tr_chal_tdata[51]``   in   M4     273.996
-346    ``tr_chal_tdata[52]``   in   M6     274.064
-347    ``tr_chal_tdata[9]``    in   M4     275.148
-348    ``tr_chal_tdata[10]``   in   M6     275.216
-349    ``tr_chal_tdata[11]``   in   M4     275.244
-350    ``tr_chal_tdata[1]``    in   M4     275.340
-351    ``tr_chal_tdata[8]``    in   M6     275.344
-352    ``tr_chal_tdata[6]``    in   M4     275.436
-353    ``tr_chal_tdata[5]``    in   M6     275.472
-354    ``tr_chal_tdata[7]``    in   M4     275.532
-355    ``tr_chal_tdata[3]``    in   M6     275.600
-356    ``tr_chal_tdata[13]``   in   M4     275.628
-357    ``tr_chal_tdata[0]``    in   M4     275.724
-358    ``tr_chal_tdata[12]``   in   M6     275.728
-359    ``tr_chal_tdata[4]``    in   M4     275.820
-360    ``tr_chal_tdata[14]``   in   M6     275.856
-361    ``tr_chal_tdata[2]``    in   M4     275.916
-362    ``tr_chal_tdata[15]``   in   M4     276.108
-363    ``tr_chal_tdata[25]``   in   M4     276.204
-364    ``tr_chal_tdata[20]``   in   M6     276.368
-365    ``tr_chal_tdata[22]``   in   M4     276.396
-366    ``tr_chal_tdata[19]``   in   M4     276.492
-367    ``tr_chal_tdata[21]``   in   M6     276.496
-368    ``tr_chal_tdata[30]``   in   M4     276.588
-369    ``tr_chal_tdata[23]``   in   M6     276.624
-370    ``tr_chal_tdata[16]``   in   M4     276.684
-371    ``tr_chal_tdata[29]``   in   M6     276.752
-372    ``tr_chal_tdata[18]``   in   M4     276.780
-373    ``tr_chal_tdata[17]``   in   M4     276.876
-374    ``tr_chal_tdata[28]``   in   M6     276.880
-375    ``tr_chal_tdata[24]``   in   M4     276.972
-376    ``tr_chal_tdata[27]``   in   M6     277.008
-377    ``tr_chal_tdata[26]``   in   M4     277.068
+1      ``tr_eval_tdata[47]``   out  M4     200.460
+2      ``tr_eval_tdata[52]``   out  M6     200.464
+3      ``tr_eval_tdata[48]``   out  M4     200.556
+4      ``tr_eval_tdata[58]``   out  M6     200.592
+5      ``tr_eval_tdata[57]``   out  M4     200.652
+6      ``tr_eval_tdata[104]``  out  M6     200.720
+7      ``tr_eval_tdata[103]``  out  M4     200.748
+8      ``tr_eval_tdata[53]``   out  M4     200.844
+9      ``tr_eval_tdata[105]``  out  M6     200.848
+10     ``tr_eval_tdata[50]``   out  M4     200.940
+11     ``tr_eval_tdata[55]``   out  M6     200.976
+12     ``tr_eval_tdata[51]``   out  M4     201.036
+13     ``tr_eval_tdata[107]``  out  M6     201.104
+14     ``tr_eval_tdata[106]``  out  M4     201.132
+15     ``tr_eval_tdata[41]``   out  M4     201.228
+16     ``tr_eval_tdata[108]``  out  M6     201.232
+17     ``tr_eval_tdata[102]``  out  M6     201.360
+18     ``tr_eval_tdata[56]``   out  M6     201.488
+19     ``tr_eval_tdata[100]``  out  M4     201.516
+20     ``tr_eval_tdata[60]``   out  M4     201.804
+21     ``tr_eval_tdata[111]``  out  M4     201.900
+22     ``tr_eval_tdata[110]``  out  M4     202.188
+23     ``tr_eval_tdata[54]``   out  M6     202.384
+24     ``tr_eval_tdata[171]``  out  M4     202.476
+25     ``tr_eval_tdata[178]``  out  M6     202.512
+26     ``tr_eval_tdata[229]``  out  M6     202.640
+27     ``tr_eval_tdata[226]``  out  M4     202.668
+28     ``tr_eval_tdata[172]``  out  M6     202.768
+29     ``tr_eval_tdata[182]``  out  M6     203.024
+30     ``tr_eval_tdata[59]``   out  M4     203.052
+31     ``tr_eval_tdata[175]``  out  M4     203.148
+32     ``tr_eval_tdata[228]``  out  M6     203.152
+33     ``tr_eval_tdata[179]``  out  M4     203.244
+34     ``tr_eval_tdata[123]``  out  M6     203.280
+35     ``tr_eval_tdata[231]``  out  M4     203.340
+36     ``tr_eval_tdata[247]``  out  M6     203.408
+37     ``tr_eval_tdata[174]``  out  M4     203.436
+38     ``tr_eval_tdata[93]``   out  M4     203.532
+39     ``tr_eval_tdata[181]``  out  M6     203.536
+40     ``tr_eval_tdata[235]``  out  M4     203.628
+41     ``tr_eval_tdata[184]``  out  M6     203.664
+42     ``tr_eval_tdata[114]``  out  M4     203.724
+43     ``tr_eval_tdata[227]``  out  M6     203.792
+44     ``tr_eval_tdata[230]``  out  M4     203.820
+45     ``tr_eval_tdata[165]``  out  M4     203.916
+46     ``tr_eval_tdata[232]``  out  M4     204.108
+47     ``tr_eval_tdata[112]``  out  M4     204.396
+48     ``tr_eval_tdata[113]``  out  M4     204.780
+49     ``tr_eval_tdata[183]``  out  M4     205.260
+50     ``tr_eval_tdata[236]``  out  M6     205.328
+51     ``tr_eval_tdata[180]``  out  M6     205.968
+52     ``tr_eval_tdata[176]``  out  M4     206.220
+53     ``tr_eval_tdata[233]``  out  M6     206.352
+54     ``tr_eval_tdata[109]``  out  M4     206.412
+55     ``tr_eval_tdata[42]``   out  M4     206.700
+56     ``tr_eval_tdata[217]``  out  M6     206.736
+57     ``tr_eval_tdata[238]``  out  M6     207.120
+58     ``tr_eval_tdata[177]``  out  M6     207.248
+59     ``tr_eval_tdata[237]``  out  M4     208.236
+60     ``tr_eval_tdata[224]``  out  M4     208.620
+61     ``tr_eval_tdata[166]``  out  M4     208.716
+62     ``tr_eval_tdata[223]``  out  M6     208.784
+63     ``tr_eval_tdata[99]``   out  M4     208.908
+64     ``tr_eval_tdata[97]``   out  M4     209.004
+65     ``tr_eval_tdata[34]``   out  M6     209.040
+66     ``tr_eval_tdata[234]``  out  M6     209.168
+67     ``tr_eval_tdata[45]``   out  M6     210.064
+68     ``tr_eval_tdata[158]``  out  M4     210.156
+69     ``tr_eval_tdata[31]``   out  M6     210.320
+70     ``tr_eval_tdata[221]``  out  M6     210.832
+71     ``tr_eval_tdata[169]``  out  M4     211.116
+72     ``tr_eval_tdata[155]``  out  M4     211.308
+73     ``tr_eval_tdata[240]``  out  M6     211.344
+74     ``tr_eval_tdata[116]``  out  M4     211.500
+75     ``tr_eval_tdata[61]``   out  M4     212.556
+76     ``tr_eval_tdata[185]``  out  M6     213.008
+77     ``tr_eval_tdata[98]``   out  M4     213.612
+78     ``tr_eval_tdata[33]``   out  M4     213.708
+79     ``tr_eval_tdata[222]``  out  M6     213.776
+80     ``tr_eval_tdata[94]``   out  M6     214.416
+81     ``tr_eval_tdata[168]``  out  M4     214.956
+82     ``tr_eval_tdata[157]``  out  M6     215.056
+83     ``tr_eval_tdata[163]``  out  M4     215.532
+84     ``tr_eval_tdata[44]``   out  M6     215.568
+85     ``tr_eval_tdata[35]``   out  M4     215.820
+86     ``tr_eval_tdata[39]``   out  M6     215.824
+87     ``tr_eval_tdata[119]``  out  M4     215.916
+88     ``tr_eval_tdata[243]``  out  M4     216.108
+89     ``tr_eval_tdata[218]``  out  M4     216.780
+90     ``tr_eval_tdata[32]``   out  M6     217.232
+91     ``tr_eval_tdata[159]``  out  M4     217.356
+92     ``tr_eval_tdata[96]``   out  M6     217.360
+93     ``tr_eval_tdata[120]``  out  M6     218.128
+94     ``tr_eval_tdata[38]``   out  M4     218.220
+95     ``tr_eval_tdata[156]``  out  M4     218.412
+96     ``tr_eval_tdata[220]``  out  M4     218.508
+97     ``tr_eval_tdata[244]``  out  M6     218.640
+98     ``tr_eval_tdata[162]``  out  M4     218.700
+99     ``tr_eval_tdata[122]``  out  M4     220.524
+100    ``tr_eval_tdata[239]``  out  M4     220.716
+101    ``tr_eval_tdata[246]``  out  M6     220.816
+102    ``tr_eval_tdata[46]``   out  M6     221.072
+103    ``tr_eval_tdata[170]``  out  M4     221.196
+104    ``tr_eval_tdata[95]``   out  M4     221.772
+105    ``tr_eval_tdata[115]``  out  M6     222.608
+106    ``tr_eval_tdata[117]``  out  M6     222.736
+107    ``tr_eval_tdata[241]``  out  M4     223.020
+108    ``tr_eval_tdata[36]``   out  M4     223.308
+109    ``tr_eval_tdata[160]``  out  M6     223.376
+110    ``tr_eval_tdata[219]``  out  M4     223.404
+111    ``tr_eval_tdata[173]``  out  M6     223.888
+112    ``tr_eval_tdata[242]``  out  M6     224.400
+113    ``tr_eval_tdata[118]``  out  M4     224.844
+114    ``tr_eval_tdata[40]``   out  M6     225.040
+115    ``tr_eval_tdata[49]``   out  M4     225.228
+116    ``tr_eval_tdata[37]``   out  M6     225.808
+117    ``tr_eval_tdata[101]``  out  M4     225.900
+118    ``tr_eval_tdata[161]``  out  M4     226.092
+119    ``tr_eval_tdata[225]``  out  M4     226.860
+120    ``tr_eval_tdata[43]``   out  M6     227.984
+121    ``tr_eval_tdata[245]``  out  M4     228.492
+122    ``tr_eval_tdata[121]``  out  M6     228.880
+123    ``tr_eval_tdata[164]``  out  M6     230.288
+124    ``tr_eval_tdata[167]``  out  M6     230.416
+125    ``tr_eval_tdata[188]``  out  M6     232.336
+126    ``tr_eval_tdata[64]``   out  M6     232.592
+127    ``tr_eval_tdata[1]``    out  M4     233.100
+128    ``tr_eval_tdata[66]``   out  M6     234.384
+129    ``tr_eval_tdata[189]``  out  M4     234.732
+130    ``tr_eval_tdata[65]``   out  M4     234.828
+131    ``tr_eval_tdata[125]``  out  M6     234.896
+132    ``tr_eval_tdata[190]``  out  M6     235.664
+133    ``tr_eval_tdata[186]``  out  M6     235.920
+134    ``tr_eval_tdata[187]``  out  M6     236.688
+135    ``tr_eval_tdata[63]``   out  M4     236.844
+136    ``tr_eval_tdata[124]``  out  M6     237.328
+137    ``tr_eval_tdata[126]``  out  M4     237.420
+138    ``tr_eval_tdata[62]``   out  M6     237.584
+139    ``tr_eval_tdata[0]``    out  M6     238.352
+140    ``tr_eval_tdata[191]``  out  M4     238.956
+141    ``tr_eval_tdata[67]``   out  M4     239.052
+142    ``tr_eval_tdata[2]``    out  M6     239.248
+143    ``tr_eval_tlast``       out  M6     240.016
+144    ``tr_eval_tdata[153]``  out  M4     241.452
+145    ``tr_eval_tvalid``      out  M4     241.740
+146    ``tr_eval_tready``      in   M6     241.808
+147    ``tr_eval_tdata[193]``  out  M4     242.220
+148    ``tr_eval_tdata[147]``  out  M4     242.604
+149    ``tr_eval_tdata[148]``  out  M6     243.088
+150    ``tr_chal_tvalid``      in   M4     243.180
+151    ``tr_chal_tready``      out  M6     243.216
+152    ``tr_eval_tdata[69]``   out  M6     243.472
+153    ``tr_eval_tdata[30]``   out  M4     243.564
+154    ``tr_eval_tdata[29]``   out  M6     243.600
+155    ``tr_eval_tdata[127]``  out  M4     244.716
+156    ``tr_eval_tdata[195]``  out  M4     244.812
+157    ``tr_eval_tdata[154]``  out  M4     245.004
+158    ``tr_eval_tdata[214]``  out  M6     245.008
+159    ``tr_eval_tdata[24]``   out  M4     245.196
+160    ``tr_eval_tdata[152]``  out  M6     245.264
+161    ``tr_eval_tdata[71]``   out  M4     245.676
+162    ``tr_eval_tdata[90]``   out  M6     245.904
+163    ``tr_eval_tdata[216]``  out  M4     246.156
+164    ``tr_eval_tdata[3]``    out  M6     246.544
+165    ``tr_eval_tdata[129]``  out  M4     246.636
+166    ``tr_eval_tdata[28]``   out  M4     247.212
+167    ``tr_eval_tdata[68]``   out  M4     247.404
+168    ``tr_eval_tdata[22]``   out  M4     247.596
+169    ``tr_eval_tdata[192]``  out  M4     247.692
+170    ``tr_eval_tdata[92]``   out  M6     247.696
+171    ``tr_chal_tdata[9]``    in   M4     248.076
+172    ``tr_eval_tdata[194]``  out  M6     248.080
+173    ``tr_eval_tdata[150]``  out  M4     248.172
+174    ``tr_chal_tdata[8]``    in   M6     248.208
+175    ``tr_chal_tdata[10]``   in   M4     248.268
+176    ``tr_chal_tdata[12]``   in   M6     248.336
+177    ``tr_chal_tdata[11]``   in   M4     248.364
+178    ``tr_eval_tdata[5]``    out  M4     248.460
+179    ``tr_chal_tdata[17]``   in   M6     248.464
+180    ``tr_eval_tdata[146]``  out  M4     248.556
+181    ``tr_chal_tdata[21]``   in   M6     248.592
+182    ``tr_chal_tdata[23]``   in   M4     248.652
+183    ``tr_chal_tdata[20]``   in   M6     248.720
+184    ``tr_chal_tdata[22]``   in   M4     248.748
+185    ``tr_eval_tdata[149]``  out  M4     248.844
+186    ``tr_chal_tdata[15]``   in   M6     248.848
+187    ``tr_chal_tdata[14]``   in   M4     248.940
+188    ``tr_chal_tdata[19]``   in   M6     248.976
+189    ``tr_eval_tdata[210]``  out  M4     249.036
+190    ``tr_chal_tdata[16]``   in   M6     249.104
+191    ``tr_chal_tdata[18]``   in   M4     249.132
+192    ``tr_chal_tdata[13]``   in   M4     249.228
+193    ``tr_chal_tdata[29]``   in   M4     249.420
+194    ``tr_chal_tdata[30]``   in   M6     249.488
+195    ``tr_eval_tdata[215]``  out  M4     249.516
+196    ``tr_chal_tdata[28]``   in   M4     249.612
+197    ``tr_eval_tdata[86]``   out  M6     249.616
+198    ``tr_chal_tdata[24]``   in   M4     249.804
+199    ``tr_chal_tdata[26]``   in   M4     249.900
+200    ``tr_eval_tdata[26]``   out  M4     249.996
+201    ``tr_chal_tdata[27]``   in   M6     250.000
+202    ``tr_chal_tdata[25]``   in   M4     250.092
+203    ``tr_chal_tdata[1]``    in   M6     250.128
+204    ``tr_chal_tdata[3]``    in   M4     250.188
+205    ``tr_chal_tdata[4]``    in   M6     250.256
+206    ``tr_chal_tdata[6]``    in   M4     250.284
+207    ``tr_chal_tdata[7]``    in   M4     250.380
+208    ``tr_chal_tdata[2]``    in   M6     250.384
+209    ``tr_eval_tdata[25]``   out  M4     250.476
+210    ``tr_chal_tdata[0]``    in   M6     250.512
+211    ``tr_eval_tdata[140]``  out  M4     250.572
+212    ``tr_chal_tdata[5]``    in   M6     250.640
+213    ``tr_eval_tdata[70]``   out  M4     250.668
+214    ``tr_eval_tdata[16]``   out  M4     250.764
+215    ``tr_eval_tdata[91]``   out  M4     251.052
+216    ``tr_chal_tdata[69]``   in   M4     251.532
+217    ``tr_chal_tdata[64]``   in   M6     251.536
+218    ``tr_eval_tdata[128]``  out  M4     251.628
+219    ``tr_chal_tdata[67]``   in   M6     251.664
+220    ``tr_chal_tdata[65]``   in   M4     251.724
+221    ``tr_chal_tdata[66]``   in   M6     251.792
+222    ``tr_chal_tdata[63]``   in   M4     251.820
+223    ``tr_chal_tdata[62]``   in   M4     251.916
+224    ``tr_chal_tdata[71]``   in   M6     251.920
+225    ``tr_chal_tdata[68]``   in   M4     252.012
+226    ``tr_chal_tdata[74]``   in   M6     252.048
+227    ``tr_chal_tdata[76]``   in   M4     252.108
+228    ``tr_chal_tdata[77]``   in   M4     252.204
+229    ``tr_chal_tdata[70]``   in   M4     252.300
+230    ``tr_chal_tdata[75]``   in   M4     252.396
+231    ``tr_chal_tdata[72]``   in   M6     252.432
+232    ``tr_eval_tdata[196]``  out  M4     252.492
+233    ``tr_chal_tdata[73]``   in   M6     252.560
+234    ``tr_eval_tdata[17]``   out  M4     252.684
+235    ``tr_eval_tdata[72]``   out  M6     252.688
+236    ``tr_eval_tdata[4]``    out  M4     253.068
+237    ``tr_chal_tdata[90]``   in   M6     253.328
+238    ``tr_chal_tdata[89]``   in   M4     253.356
+239    ``tr_chal_tdata[82]``   in   M4     253.452
+240    ``tr_eval_tdata[145]``  out  M6     253.456
+241    ``tr_chal_tdata[84]``   in   M4     253.548
+242    ``tr_chal_tdata[79]``   in   M6     253.584
+243    ``tr_chal_tdata[78]``   in   M4     253.644
+244    ``tr_chal_tdata[88]``   in   M6     253.712
+245    ``tr_chal_tdata[87]``   in   M4     253.740
+246    ``tr_chal_tdata[86]``   in   M4     253.836
+247    ``tr_chal_tdata[80]``   in   M6     253.840
+248    ``tr_chal_tdata[91]``   in   M4     253.932
+249    ``tr_chal_tdata[85]``   in   M6     253.968
+250    ``tr_chal_tdata[81]``   in   M4     254.028
+251    ``tr_chal_tdata[92]``   in   M6     254.096
+252    ``tr_chal_tdata[83]``   in   M4     254.124
+253    ``tr_eval_tdata[205]``  out  M4     254.604
+254    ``tr_eval_tdata[19]``   out  M4     254.796
+255    ``tr_eval_tdata[141]``  out  M6     254.992
+256    ``tr_eval_tdata[81]``   out  M4     255.084
+257    ``tr_eval_tdata[197]``  out  M6     255.120
+258    ``tr_eval_tdata[73]``   out  M6     255.248
+259    ``tr_eval_tdata[21]``   out  M4     255.276
+260    ``tr_eval_tdata[206]``  out  M6     255.632
+261    ``tr_eval_tdata[213]``  out  M4     255.756
+262    ``tr_eval_tdata[82]``   out  M4     257.004
+263    ``tr_eval_tdata[143]``  out  M6     257.168
+264    ``tr_eval_tdata[89]``   out  M4     257.484
+265    ``tr_eval_tdata[198]``  out  M4     257.580
+266    ``tr_eval_tdata[74]``   out  M6     257.808
+267    ``tr_eval_tdata[144]``  out  M6     258.448
+268    ``tr_eval_tdata[151]``  out  M6     258.576
+269    ``tr_eval_tdata[133]``  out  M6     258.832
+270    ``tr_eval_tdata[135]``  out  M6     259.088
+271    ``tr_eval_tdata[199]``  out  M4     259.596
+272    ``tr_eval_tdata[11]``   out  M6     259.600
+273    ``tr_eval_tdata[20]``   out  M4     259.692
+274    ``tr_eval_tdata[9]``    out  M4     259.884
+275    ``tr_eval_tdata[27]``   out  M6     260.112
+276    ``tr_eval_tdata[75]``   out  M4     260.268
+277    ``tr_eval_tdata[204]``  out  M4     261.420
+278    ``tr_eval_tdata[200]``  out  M4     261.708
+279    ``tr_eval_tdata[203]``  out  M4     261.804
+280    ``tr_eval_tdata[142]``  out  M4     262.188
+281    ``tr_eval_tdata[137]``  out  M4     262.284
+282    ``tr_eval_tdata[212]``  out  M6     262.288
+283    ``tr_eval_tdata[134]``  out  M4     262.380
+284    ``tr_eval_tdata[207]``  out  M6     262.416
+285    ``tr_chal_tdata[94]``   in   M4     262.476
+286    ``tr_eval_tdata[209]``  out  M6     262.544
+287    ``tr_eval_tdata[139]``  out  M4     262.572
+288    ``tr_chal_tdata[93]``   in   M4     262.668
+289    ``tr_chal_tdata[118]``  in   M6     262.672
+290    ``tr_chal_tdata[95]``   in   M4     262.764
+291    ``tr_eval_tdata[132]``  out  M6     262.800
+292    ``tr_eval_tdata[211]``  out  M4     262.860
+293    ``tr_chal_tdata[96]``   in   M6     262.928
+294    ``tr_eval_tdata[76]``   out  M4     262.956
+295    ``tr_chal_tdata[119]``  in   M4     263.052
+296    ``tr_chal_tdata[117]``  in   M6     263.056
+297    ``tr_eval_tdata[202]``  out  M4     263.148
+298    ``tr_eval_tdata[208]``  out  M6     263.184
+299    ``tr_chal_tdata[120]``  in   M4     263.244
+300    ``tr_chal_tdata[121]``  in   M6     263.440
+301    ``tr_eval_tdata[136]``  out  M4     263.532
+302    ``tr_chal_tdata[122]``  in   M6     263.568
+303    ``tr_eval_tdata[138]``  out  M4     263.628
+304    ``tr_chal_tdata[123]``  in   M6     263.696
+305    ``tr_eval_tdata[131]``  out  M4     263.724
+306    ``tr_chal_tdata[98]``   in   M4     263.820
+307    ``tr_eval_tdata[130]``  out  M6     263.824
+308    ``tr_chal_tdata[100]``  in   M4     263.916
+309    ``tr_chal_tdata[97]``   in   M6     263.952
+310    ``tr_eval_tdata[201]``  out  M4     264.012
+311    ``tr_chal_tdata[99]``   in   M6     264.080
+312    ``tr_chal_tdata[116]``  in   M4     264.108
+313    ``tr_chal_tdata[114]``  in   M6     264.208
+314    ``tr_chal_tdata[113]``  in   M4     264.300
+315    ``tr_chal_tdata[112]``  in   M6     264.464
+316    ``tr_chal_tdata[111]``  in   M4     264.492
+317    ``tr_chal_tdata[110]``  in   M6     264.720
+318    ``tr_eval_tdata[23]``   out  M4     264.780
+319    ``tr_chal_tdata[115]``  in   M6     264.848
+320    ``tr_chal_tdata[109]``  in   M4     264.876
+321    ``tr_eval_tdata[15]``   out  M6     264.976
+322    ``tr_eval_tdata[13]``   out  M4     265.068
+323    ``tr_eval_tdata[18]``   out  M4     265.164
+324    ``tr_chal_tdata[103]``  in   M6     265.232
+325    ``tr_eval_tdata[14]``   out  M4     265.260
+326    ``tr_eval_tdata[10]``   out  M4     265.356
+327    ``tr_chal_tdata[104]``  in   M6     265.360
+328    ``tr_eval_tdata[12]``   out  M4     265.452
+329    ``tr_chal_tdata[102]``  in   M6     265.488
+330    ``tr_eval_tdata[8]``    out  M4     265.548
+331    ``tr_chal_tdata[107]``  in   M6     265.616
+332    ``tr_eval_tdata[87]``   out  M4     265.644
+333    ``tr_chal_tdata[101]``  in   M4     265.740
+334    ``tr_eval_tdata[78]``   out  M6     265.744
+335    ``tr_eval_tdata[79]``   out  M4     265.836
+336    ``tr_chal_tdata[105]``  in   M6     265.872
+337    ``tr_eval_tdata[6]``    out  M4     265.932
+338    ``tr_eval_tdata[80]``   out  M6     266.000
+339    ``tr_chal_tdata[106]``  in   M4     266.028
+340    ``tr_eval_tdata[83]``   out  M4     266.124
+341    ``tr_chal_tdata[108]``  in   M6     266.128
+342    ``tr_eval_tdata[84]``   out  M4     266.220
+343    ``tr_eval_tdata[85]``   out  M6     266.256
+344    ``tr_eval_tdata[7]``    out  M4     266.316
+345    ``tr_eval_tdata[88]``   out  M4     266.412
+346    ``tr_eval_tdata[77]``   out  M4     266.508
+347    ``tr_chal_tdata[47]``   in   M6     269.328
+348    ``tr_chal_tdata[49]``   in   M4     269.388
+349    ``tr_chal_tdata[50]``   in   M6     269.456
+350    ``tr_chal_tdata[48]``   in   M4     269.580
+351    ``tr_chal_tdata[52]``   in   M6     269.584
+352    ``tr_chal_tdata[51]``   in   M4     269.676
+353    ``tr_chal_tdata[53]``   in   M6     269.712
+354    ``tr_chal_tdata[43]``   in   M4     269.772
+355    ``tr_chal_tdata[46]``   in   M6     269.840
+356    ``tr_chal_tdata[54]``   in   M4     269.868
+357    ``tr_chal_tdata[44]``   in   M4     269.964
+358    ``tr_chal_tdata[45]``   in   M6     269.968
+359    ``tr_chal_tdata[40]``   in   M4     270.060
+360    ``tr_chal_tdata[41]``   in   M4     270.156
+361    ``tr_chal_tdata[42]``   in   M6     270.224
+362    ``tr_chal_tdata[39]``   in   M4     270.252
+363    ``tr_chal_tdata[56]``   in   M6     270.480
+364    ``tr_chal_tdata[55]``   in   M4     270.540
+365    ``tr_chal_tdata[59]``   in   M6     270.608
+366    ``tr_chal_tdata[60]``   in   M4     270.636
+367    ``tr_chal_tdata[37]``   in   M4     270.732
+368    ``tr_chal_tdata[57]``   in   M6     270.736
+369    ``tr_chal_tdata[61]``   in   M4     270.828
+370    ``tr_chal_tdata[58]``   in   M6     270.864
+371    ``tr_chal_tdata[36]``   in   M4     270.924
+372    ``tr_chal_tdata[35]``   in   M6     270.992
+373    ``tr_chal_tdata[38]``   in   M4     271.020
+374    ``tr_chal_tdata[31]``   in   M4     271.116
+375    ``tr_chal_tdata[33]``   in   M6     271.120
+376    ``tr_chal_tdata[32]``   in   M4     271.212
+377    ``tr_chal_tdata[34]``   in   M6     271.248
 =====  ======================  ===  =====  =======
 
 9.3 South edge
@@ -808,7 +806,7 @@ in x.
 =====  =================  ===  =====  =======
 Order  Pin                Dir  Layer  x (um)
 =====  =================  ===  =====  =======
-1      ``test_mode``      in   M5     32.172
+1      ``test_mode``      in   M5     28.716
 2      ``scan_in[128]``   in   M5     40.812
 3      ``scan_out[128]``  out  M5     41.772
 4      ``scan_in[64]``    in   M5     55.404
@@ -1035,7 +1033,7 @@ Order  Pin                Dir  Layer  x (um)
 225    ``scan_in[40]``    in   M7     674.192
 226    ``scan_in[105]``   in   M5     674.220
 227    ``scan_in[41]``    in   M5     674.316
-228    ``scan_en``        in   M5     701.964
+228    ``scan_en``        in   M5     697.548
 229    ``scan_in[145]``   in   M5     703.548
 230    ``scan_out[145]``  out  M5     704.556
 231    ``scan_in[48]``    in   M5     713.772
@@ -1148,184 +1146,184 @@ Order  Pin                 Dir  Layer  y (um)
 21     ``in_a_tdata[57]``  in   M4     196.908
 22     ``in_a_tdata[56]``  in   M4     197.004
 23     ``in_a_tdata[55]``  in   M6     197.008
-24     ``core_clk``        in   M6     253.328
-25     ``in_c_tdata[31]``  in   M6     270.224
-26     ``in_c_tdata[47]``  in   M4     270.252
-27     ``in_c_tdata[48]``  in   M4     270.348
-28     ``in_c_tdata[50]``  in   M6     270.352
-29     ``in_c_tdata[49]``  in   M4     270.444
-30     ``in_c_tdata[27]``  in   M6     270.480
-31     ``in_c_tdata[23]``  in   M6     270.608
-32     ``in_c_tdata[20]``  in   M4     270.636
-33     ``in_c_tdata[25]``  in   M4     270.732
-34     ``in_b_tdata[27]``  in   M6     270.736
-35     ``in_c_tdata[28]``  in   M4     270.828
-36     ``in_b_tdata[25]``  in   M6     270.864
-37     ``in_c_tdata[21]``  in   M4     270.924
-38     ``in_b_tdata[23]``  in   M6     270.992
-39     ``in_b_tdata[50]``  in   M4     271.020
-40     ``in_b_tdata[49]``  in   M4     271.116
-41     ``in_b_tdata[48]``  in   M6     271.120
-42     ``in_b_tdata[28]``  in   M4     271.212
-43     ``in_b_tdata[31]``  in   M6     271.248
-44     ``in_b_tdata[29]``  in   M4     271.308
-45     ``in_c_tdata[26]``  in   M4     271.404
-46     ``in_b_tdata[20]``  in   M6     271.760
-47     ``in_c_tdata[30]``  in   M4     271.788
-48     ``in_b_tdata[21]``  in   M4     271.884
-49     ``in_c_tdata[22]``  in   M4     271.980
-50     ``in_b_tdata[47]``  in   M6     272.016
-51     ``in_b_tdata[30]``  in   M6     272.144
-52     ``in_b_tdata[22]``  in   M4     272.172
-53     ``in_b_tdata[26]``  in   M4     272.268
-54     ``in_b_tdata[46]``  in   M4     272.556
-55     ``in_c_tdata[29]``  in   M4     272.940
-56     ``in_a_tdata[27]``  in   M4     273.036
-57     ``in_b_tdata[34]``  in   M6     273.040
-58     ``in_a_tdata[25]``  in   M4     273.132
-59     ``in_a_tdata[23]``  in   M6     273.168
-60     ``in_a_tdata[28]``  in   M4     273.228
-61     ``in_a_tdata[47]``  in   M6     273.296
-62     ``in_a_tdata[20]``  in   M4     273.324
-63     ``in_a_tdata[31]``  in   M4     273.420
-64     ``in_a_tdata[26]``  in   M6     273.424
-65     ``in_a_tdata[50]``  in   M4     273.516
-66     ``in_c_tdata[46]``  in   M6     273.552
-67     ``in_a_tdata[21]``  in   M4     273.612
-68     ``in_a_tdata[22]``  in   M6     273.680
-69     ``in_a_tdata[48]``  in   M4     273.708
-70     ``in_a_tdata[30]``  in   M6     273.808
-71     ``in_a_tdata[49]``  in   M4     273.900
-72     ``in_a_tdata[63]``  in   M6     274.192
-73     ``in_a_tdata[29]``  in   M4     274.284
-74     ``in_b_tdata[63]``  in   M6     274.320
-75     ``in_b_tdata[62]``  in   M4     274.380
-76     ``in_a_tdata[62]``  in   M6     274.448
-77     ``in_a_tdata[45]``  in   M4     274.668
-78     ``in_a_tdata[46]``  in   M6     274.704
-79     ``in_b_tdata[35]``  in   M4     274.764
-80     ``in_a_tdata[35]``  in   M6     274.832
-81     ``in_c_tdata[35]``  in   M6     274.960
-82     ``in_b_tdata[41]``  in   M6     275.088
-83     ``in_b_tdata[24]``  in   M4     275.148
-84     ``in_c_tdata[24]``  in   M6     275.216
-85     ``in_b_tdata[45]``  in   M4     275.244
-86     ``in_c_tdata[45]``  in   M6     275.472
-87     ``in_c_tdata[34]``  in   M4     275.532
-88     ``in_a_tdata[36]``  in   M4     275.820
-89     ``in_b_tdata[36]``  in   M4     275.916
-90     ``in_b_tdata[44]``  in   M6     275.984
-91     ``in_a_tdata[34]``  in   M4     276.012
-92     ``in_a_tdata[61]``  in   M4     276.108
-93     ``in_b_tdata[61]``  in   M6     276.112
-94     ``in_c_tdata[10]``  in   M4     276.300
-95     ``in_b_tdata[60]``  in   M6     276.368
-96     ``in_c_tdata[40]``  in   M4     276.492
-97     ``in_c_tdata[36]``  in   M6     276.496
-98     ``in_c_tdata[9]``   in   M6     276.624
-99     ``in_c_tdata[44]``  in   M4     276.684
-100    ``in_b_tdata[12]``  in   M6     276.752
-101    ``in_b_tdata[39]``  in   M4     276.780
-102    ``in_a_tdata[44]``  in   M4     276.876
-103    ``in_a_tdata[18]``  in   M6     276.880
-104    ``in_c_tdata[63]``  in   M4     276.972
-105    ``in_a_tdata[41]``  in   M4     277.068
-106    ``in_c_tdata[41]``  in   M6     277.136
-107    ``in_c_tdata[62]``  in   M4     277.164
-108    ``in_c_tdata[11]``  in   M4     277.260
-109    ``in_b_tdata[40]``  in   M6     277.264
-110    ``in_a_tdata[40]``  in   M4     277.356
-111    ``in_c_tdata[17]``  in   M6     277.392
-112    ``in_a_tdata[19]``  in   M4     277.452
-113    ``in_c_tdata[12]``  in   M6     277.520
-114    ``in_a_tdata[14]``  in   M6     277.648
-115    ``in_a_tdata[39]``  in   M4     277.836
-116    ``in_a_tdata[12]``  in   M4     277.932
-117    ``in_c_tdata[19]``  in   M4     278.028
-118    ``in_a_tdata[24]``  in   M6     278.032
-119    ``in_b_tdata[19]``  in   M4     278.124
-120    ``in_b_tdata[38]``  in   M6     278.160
-121    ``in_c_tdata[39]``  in   M4     278.220
-122    ``in_a_tdata[16]``  in   M4     278.316
-123    ``in_b_tdata[37]``  in   M4     278.412
-124    ``in_a_tdata[38]``  in   M4     278.604
-125    ``in_c_tdata[15]``  in   M6     278.672
-126    ``in_c_tdata[38]``  in   M4     278.700
-127    ``in_c_tdata[14]``  in   M6     278.800
-128    ``in_c_tdata[37]``  in   M6     278.928
-129    ``in_c_tdata[43]``  in   M4     278.988
-130    ``in_a_tdata[11]``  in   M6     279.056
-131    ``in_c_tdata[42]``  in   M4     279.084
-132    ``in_a_tdata[37]``  in   M4     279.180
-133    ``in_a_tdata[17]``  in   M6     279.184
-134    ``in_c_tdata[18]``  in   M4     279.276
-135    ``in_c_tdata[16]``  in   M6     279.312
-136    ``in_b_tdata[43]``  in   M4     279.372
-137    ``in_a_tdata[43]``  in   M6     279.440
-138    ``in_a_tdata[42]``  in   M4     279.468
-139    ``in_b_tdata[10]``  in   M4     279.564
-140    ``in_b_tdata[42]``  in   M6     279.568
-141    ``in_a_tdata[7]``   in   M4     279.660
-142    ``in_c_tdata[7]``   in   M6     279.696
-143    ``in_a_tdata[15]``  in   M6     279.824
-144    ``in_c_tdata[13]``  in   M6     279.952
-145    ``in_a_tdata[0]``   in   M4     280.044
-146    ``in_a_tdata[10]``  in   M6     280.080
-147    ``in_c_tdata[8]``   in   M4     280.140
-148    ``in_a_tdata[54]``  in   M6     280.208
-149    ``in_a_tdata[53]``  in   M4     280.236
-150    ``in_a_tdata[9]``   in   M4     280.332
-151    ``in_a_tdata[52]``  in   M6     280.336
-152    ``in_c_tdata[5]``   in   M4     280.428
-153    ``in_a_tdata[51]``  in   M6     280.464
-154    ``in_a_tdata[13]``  in   M4     280.524
-155    ``in_c_tdata[33]``  in   M6     280.592
-156    ``in_a_tdata[3]``   in   M4     280.620
-157    ``in_c_tdata[6]``   in   M4     280.716
-158    ``in_c_tdata[32]``  in   M6     280.720
-159    ``in_b_tdata[13]``  in   M4     280.812
-160    ``in_a_tdata[8]``   in   M6     280.848
-161    ``in_b_tdata[11]``  in   M4     280.908
-162    ``in_a_tdata[33]``  in   M6     280.976
-163    ``in_a_tdata[32]``  in   M4     281.004
-164    ``in_b_tdata[32]``  in   M4     281.100
-165    ``in_b_tdata[3]``   in   M6     281.104
-166    ``in_b_tdata[33]``  in   M4     281.196
-167    ``in_b_tdata[5]``   in   M6     281.232
-168    ``in_a_tdata[60]``  in   M4     281.292
-169    ``in_b_tdata[7]``   in   M6     281.360
-170    ``in_a_tdata[6]``   in   M4     281.388
-171    ``in_c_tdata[60]``  in   M4     281.484
-172    ``in_a_tdata[1]``   in   M6     281.488
-173    ``in_c_tdata[4]``   in   M4     281.580
-174    ``in_a_tdata[5]``   in   M6     281.616
-175    ``in_a_tdata[4]``   in   M4     281.676
-176    ``core_rst_n``      in   M6     281.744
-177    ``in_b_tvalid``     in   M4     281.772
-178    ``in_b_tready``     out  M4     281.868
-179    ``in_b_tlast``      in   M6     281.872
-180    ``in_b_tdata[9]``   in   M4     281.964
-181    ``in_a_tdata[2]``   in   M6     282.000
-182    ``in_b_tdata[4]``   in   M4     282.060
-183    ``in_b_tdata[0]``   in   M6     282.128
-184    ``in_b_tdata[18]``  in   M4     282.156
-185    ``in_c_tdata[1]``   in   M4     282.252
-186    ``in_c_tdata[2]``   in   M6     282.256
-187    ``in_c_tdata[61]``  in   M4     282.348
-188    ``in_c_tdata[0]``   in   M6     282.384
-189    ``in_c_tdata[3]``   in   M4     282.444
-190    ``in_a_tlast``      in   M6     282.512
-191    ``in_b_tdata[14]``  in   M4     282.540
-192    ``in_c_tvalid``     in   M4     282.636
-193    ``in_b_tdata[2]``   in   M6     282.640
-194    ``in_c_tlast``      in   M4     282.732
-195    ``in_b_tdata[17]``  in   M6     282.768
-196    ``in_b_tdata[8]``   in   M4     282.828
-197    ``in_b_tdata[1]``   in   M6     282.896
+24     ``core_clk``        in   M4     258.636
+25     ``in_b_tdata[49]``  in   M4     269.004
+26     ``in_b_tdata[48]``  in   M6     269.072
+27     ``in_b_tdata[47]``  in   M4     269.100
+28     ``in_b_tdata[31]``  in   M4     269.196
+29     ``in_b_tdata[50]``  in   M6     269.200
+30     ``in_b_tdata[22]``  in   M4     269.292
+31     ``in_b_tdata[20]``  in   M6     269.328
+32     ``in_b_tdata[21]``  in   M4     269.388
+33     ``in_b_tdata[28]``  in   M6     269.456
+34     ``in_b_tdata[27]``  in   M4     269.484
+35     ``in_b_tdata[30]``  in   M4     269.964
+36     ``in_b_tdata[25]``  in   M6     270.096
+37     ``in_b_tdata[26]``  in   M4     270.156
+38     ``in_b_tdata[29]``  in   M4     270.636
+39     ``in_c_tdata[49]``  in   M4     270.924
+40     ``in_c_tdata[48]``  in   M6     270.992
+41     ``in_c_tdata[47]``  in   M4     271.020
+42     ``in_c_tdata[21]``  in   M4     271.116
+43     ``in_c_tdata[31]``  in   M6     271.120
+44     ``in_c_tdata[26]``  in   M4     271.212
+45     ``in_c_tdata[22]``  in   M6     271.248
+46     ``in_c_tdata[20]``  in   M4     271.308
+47     ``in_c_tdata[27]``  in   M6     271.376
+48     ``in_c_tdata[28]``  in   M4     271.404
+49     ``in_c_tdata[25]``  in   M4     271.500
+50     ``in_c_tdata[30]``  in   M4     271.884
+51     ``in_c_tdata[29]``  in   M4     271.980
+52     ``in_b_tdata[45]``  in   M6     272.016
+53     ``in_b_tdata[23]``  in   M4     272.268
+54     ``in_b_tdata[46]``  in   M6     272.272
+55     ``in_b_tdata[44]``  in   M4     272.460
+56     ``in_c_tdata[23]``  in   M4     272.556
+57     ``in_c_tdata[24]``  in   M4     272.652
+58     ``in_c_tdata[44]``  in   M6     272.656
+59     ``in_a_tdata[22]``  in   M4     272.748
+60     ``in_a_tdata[26]``  in   M6     272.784
+61     ``in_a_tdata[28]``  in   M4     272.844
+62     ``in_a_tdata[20]``  in   M6     272.912
+63     ``in_a_tdata[27]``  in   M4     272.940
+64     ``in_a_tdata[29]``  in   M4     273.036
+65     ``in_a_tdata[30]``  in   M6     273.040
+66     ``in_a_tdata[21]``  in   M4     273.132
+67     ``in_a_tdata[25]``  in   M6     273.168
+68     ``in_a_tdata[47]``  in   M4     273.228
+69     ``in_c_tdata[50]``  in   M6     273.296
+70     ``in_b_tdata[24]``  in   M4     273.420
+71     ``in_c_tdata[46]``  in   M4     273.516
+72     ``in_a_tdata[31]``  in   M4     273.708
+73     ``in_c_tdata[45]``  in   M4     273.900
+74     ``in_a_tdata[23]``  in   M6     273.936
+75     ``in_a_tdata[48]``  in   M4     273.996
+76     ``in_c_tdata[63]``  in   M6     274.064
+77     ``in_c_tdata[62]``  in   M4     274.092
+78     ``in_a_tdata[50]``  in   M6     274.192
+79     ``in_a_tdata[44]``  in   M6     274.448
+80     ``in_a_tdata[46]``  in   M4     274.572
+81     ``in_a_tdata[45]``  in   M6     274.576
+82     ``in_b_tdata[62]``  in   M4     275.052
+83     ``in_b_tdata[63]``  in   M6     275.088
+84     ``in_a_tdata[63]``  in   M4     275.244
+85     ``in_a_tdata[62]``  in   M4     275.340
+86     ``in_b_tdata[41]``  in   M6     275.472
+87     ``in_a_tdata[24]``  in   M4     275.532
+88     ``in_b_tdata[39]``  in   M6     275.600
+89     ``in_a_tdata[49]``  in   M4     275.628
+90     ``in_a_tdata[41]``  in   M4     275.820
+91     ``in_b_tdata[40]``  in   M6     275.856
+92     ``in_c_tdata[43]``  in   M4     275.916
+93     ``in_c_tdata[42]``  in   M4     276.012
+94     ``in_c_tdata[40]``  in   M4     276.108
+95     ``in_b_tdata[38]``  in   M6     276.112
+96     ``in_c_tdata[61]``  in   M6     276.368
+97     ``in_a_tdata[43]``  in   M4     276.396
+98     ``in_c_tdata[39]``  in   M4     276.492
+99     ``in_c_tdata[60]``  in   M6     276.496
+100    ``in_c_tdata[41]``  in   M4     276.588
+101    ``in_a_tdata[39]``  in   M6     276.624
+102    ``in_a_tdata[40]``  in   M4     276.780
+103    ``in_a_tdata[37]``  in   M4     276.876
+104    ``in_b_tdata[18]``  in   M4     276.972
+105    ``in_a_tdata[38]``  in   M6     277.008
+106    ``in_b_tdata[61]``  in   M4     277.068
+107    ``in_b_tdata[43]``  in   M6     277.136
+108    ``in_b_tdata[11]``  in   M4     277.164
+109    ``in_b_tdata[9]``   in   M4     277.260
+110    ``in_b_tdata[60]``  in   M6     277.264
+111    ``in_a_tdata[42]``  in   M4     277.356
+112    ``in_b_tdata[14]``  in   M6     277.520
+113    ``in_b_tdata[17]``  in   M4     277.548
+114    ``in_b_tdata[37]``  in   M4     277.644
+115    ``in_c_tdata[37]``  in   M6     277.648
+116    ``in_b_tdata[16]``  in   M6     277.776
+117    ``in_b_tdata[42]``  in   M4     277.836
+118    ``in_c_tdata[38]``  in   M4     277.932
+119    ``in_c_tdata[36]``  in   M4     278.028
+120    ``in_b_tdata[15]``  in   M6     278.032
+121    ``in_b_tdata[19]``  in   M4     278.124
+122    ``in_a_tdata[36]``  in   M6     278.288
+123    ``in_b_tdata[7]``   in   M4     278.412
+124    ``in_b_tdata[12]``  in   M4     278.604
+125    ``in_a_tdata[13]``  in   M6     278.672
+126    ``in_c_tdata[34]``  in   M4     278.700
+127    ``in_b_tdata[36]``  in   M4     278.796
+128    ``in_a_tdata[18]``  in   M6     278.800
+129    ``in_b_tdata[8]``   in   M4     278.892
+130    ``in_a_tdata[34]``  in   M6     278.928
+131    ``in_b_tdata[10]``  in   M6     279.056
+132    ``in_a_tdata[54]``  in   M4     279.084
+133    ``in_a_tdata[53]``  in   M4     279.180
+134    ``in_a_tdata[19]``  in   M6     279.184
+135    ``in_b_tdata[13]``  in   M4     279.276
+136    ``in_a_tdata[14]``  in   M6     279.312
+137    ``in_b_tdata[35]``  in   M4     279.372
+138    ``in_a_tdata[61]``  in   M6     279.440
+139    ``in_a_tdata[35]``  in   M4     279.468
+140    ``in_a_tdata[52]``  in   M4     279.564
+141    ``in_c_tdata[35]``  in   M6     279.696
+142    ``in_b_tdata[6]``   in   M6     279.824
+143    ``in_a_tdata[60]``  in   M4     279.852
+144    ``in_c_tdata[33]``  in   M4     279.948
+145    ``in_b_tdata[4]``   in   M6     279.952
+146    ``in_b_tdata[5]``   in   M4     280.044
+147    ``in_c_tdata[32]``  in   M6     280.080
+148    ``in_a_tdata[11]``  in   M4     280.140
+149    ``in_b_tdata[3]``   in   M4     280.236
+150    ``in_c_tdata[15]``  in   M4     280.332
+151    ``in_a_tdata[16]``  in   M6     280.336
+152    ``in_c_tdata[18]``  in   M4     280.428
+153    ``in_c_tdata[14]``  in   M6     280.464
+154    ``in_a_tdata[33]``  in   M4     280.524
+155    ``in_a_tdata[10]``  in   M6     280.592
+156    ``in_a_tdata[15]``  in   M4     280.620
+157    ``in_a_tdata[32]``  in   M4     280.716
+158    ``in_b_tdata[33]``  in   M6     280.720
+159    ``in_c_tdata[13]``  in   M4     280.812
+160    ``in_a_tdata[12]``  in   M6     280.848
+161    ``in_b_tdata[32]``  in   M4     280.908
+162    ``in_b_tdata[0]``   in   M6     280.976
+163    ``in_a_tdata[8]``   in   M4     281.004
+164    ``in_b_tdata[2]``   in   M4     281.100
+165    ``in_b_tdata[1]``   in   M6     281.104
+166    ``in_a_tdata[51]``  in   M4     281.196
+167    ``in_c_tdata[8]``   in   M6     281.232
+168    ``in_b_tdata[34]``  in   M4     281.292
+169    ``in_a_tdata[5]``   in   M6     281.360
+170    ``in_c_tdata[9]``   in   M4     281.388
+171    ``in_a_tdata[7]``   in   M4     281.484
+172    ``in_c_tdata[19]``  in   M6     281.488
+173    ``in_c_tdata[0]``   in   M4     281.580
+174    ``in_b_tlast``      in   M6     281.616
+175    ``in_a_tdata[17]``  in   M4     281.676
+176    ``in_c_tdata[5]``   in   M6     281.744
+177    ``in_a_tdata[9]``   in   M4     281.772
+178    ``in_c_tdata[3]``   in   M4     281.868
+179    ``in_c_tdata[1]``   in   M6     281.872
+180    ``in_a_tdata[2]``   in   M4     281.964
+181    ``in_c_tdata[4]``   in   M6     282.000
+182    ``in_a_tdata[3]``   in   M4     282.060
+183    ``in_a_tdata[1]``   in   M6     282.128
+184    ``in_a_tdata[4]``   in   M4     282.156
+185    ``in_a_tlast``      in   M4     282.252
+186    ``in_a_tdata[0]``   in   M6     282.256
+187    ``in_c_tdata[2]``   in   M4     282.348
+188    ``in_a_tdata[6]``   in   M6     282.384
+189    ``in_c_tdata[6]``   in   M4     282.444
+190    ``in_c_tlast``      in   M6     282.512
+191    ``core_rst_n``      in   M4     282.540
+192    ``in_c_tdata[7]``   in   M4     282.636
+193    ``in_c_tdata[12]``  in   M6     282.640
+194    ``in_c_tdata[11]``  in   M4     282.732
+195    ``in_c_tdata[10]``  in   M6     282.768
+196    ``in_c_tdata[16]``  in   M4     282.828
+197    ``in_c_tvalid``     in   M6     282.896
 198    ``in_c_tready``     out  M4     282.924
-199    ``in_b_tdata[6]``   in   M4     283.020
-200    ``in_b_tdata[16]``  in   M6     283.024
-201    ``in_b_tdata[15]``  in   M4     283.116
+199    ``in_c_tdata[17]``  in   M4     283.020
+200    ``in_b_tready``     out  M6     283.024
+201    ``in_b_tvalid``     in   M4     283.116
 202    ``in_a_tready``     out  M6     283.152
 203    ``in_a_tvalid``     in   M4     283.212
 =====  ==================  ===  =====  =======
@@ -1343,7 +1341,6 @@ Pin      Use     Layer  Straps run   Straps  Width (um)  Pitch (um)  First (um) 
 ``VSS``  ground  M9     north-south  89      1.600       10.800      5.296       955.696
 =======  ======  =====  ===========  ======  ==========  ==========  ==========  =========
 
-
 10. Pin order, ECO revision
 ===========================
 
@@ -1354,23 +1351,23 @@ in the order and on the layers that the specification gives in section
 south edge's other pins follow east of the ingest pins.
 
 The tables of this section are generated by ``scripts/pin_order.py`` from
-the ECO revision's final DEF on layout L6
+the ECO revision's final DEF on layout L7
 (``build/flow/scu_top_eco/final/scu_top.def``), as ``make pin-order`` writes
 them to ``build/handoff/scu_top_eco/pin_order.rst``. They are reproduced
 here unchanged, with positions measured as in section 9.
 
 .. Generated by scripts/pin_order.py from build/flow/scu_top_eco/final/scu_top.def
-   (sha256 9a1825c8c0227266); regenerate rather than edit.
+   (sha256 ca56900eeed02a9d); regenerate rather than edit.
 
 The signal pins of ``scu_top`` lie on the edges as listed below.
 
 =====  ====  ======  ==========  =========
 Edge   Pins  Layers  First (um)  Last (um)
 =====  ====  ======  ==========  =========
-north  100   M5, M7  27.152      34.448
-east   377   M4, M6  205.712     277.068
+north  100   M5, M7  27.180      34.960
+east   377   M4, M6  200.460     271.248
 south  507   M5, M7  2.316       938.508
-west   2     M6      253.328     281.744
+west   2     M4      258.636     282.540
 =====  ====  ======  ==========  =========
 
 10.1 North edge
@@ -1382,106 +1379,106 @@ in x.
 =====  =====================  ===  =====  ======
 Order  Pin                    Dir  Layer  x (um)
 =====  =====================  ===  =====  ======
-1      ``ring_out_data[39]``  out  M7     27.152
-2      ``ring_out_data[38]``  out  M5     27.180
-3      ``ring_out_data[36]``  out  M5     27.276
-4      ``ring_out_data[47]``  out  M7     27.280
-5      ``ring_out_data[37]``  out  M5     27.372
-6      ``ring_in_data[39]``   in   M7     27.408
-7      ``ring_out_data[35]``  out  M5     27.468
-8      ``ring_out_data[34]``  out  M7     27.536
-9      ``ring_in_data[38]``   in   M5     27.564
-10     ``ring_in_data[36]``   in   M5     27.660
-11     ``ring_in_data[37]``   in   M7     27.664
-12     ``ring_in_data[35]``   in   M5     27.756
-13     ``ring_in_data[34]``   in   M7     27.792
-14     ``ring_out_data[33]``  out  M5     28.044
-15     ``ring_in_valid``      in   M7     28.048
-16     ``ring_in_data[42]``   in   M5     28.428
-17     ``ring_in_data[33]``   in   M7     28.432
-18     ``ring_in_data[45]``   in   M5     28.620
-19     ``ring_in_data[46]``   in   M7     28.688
-20     ``ring_out_data[42]``  out  M5     28.716
-21     ``ring_in_data[44]``   in   M5     28.812
-22     ``ring_in_data[47]``   in   M7     28.816
-23     ``ring_out_data[10]``  out  M5     28.908
-24     ``ring_in_data[40]``   in   M7     28.944
-25     ``ring_out_data[15]``  out  M5     29.004
-26     ``ring_out_data[13]``  out  M7     29.072
-27     ``ring_out_data[40]``  out  M5     29.100
-28     ``ring_out_data[12]``  out  M7     29.200
-29     ``ring_out_data[44]``  out  M7     29.328
-30     ``ring_out_data[46]``  out  M5     29.388
-31     ``ring_out_data[45]``  out  M7     29.456
-32     ``ring_out_data[11]``  out  M5     29.484
-33     ``ring_in_data[41]``   in   M5     29.580
-34     ``ring_clk``           in   M7     29.584
-35     ``ring_out_data[41]``  out  M5     29.676
-36     ``ring_in_data[43]``   in   M7     29.712
-37     ``ring_in_data[10]``   in   M5     29.772
-38     ``ring_in_data[11]``   in   M7     29.840
-39     ``ring_out_valid``     out  M5     29.868
-40     ``ring_out_data[43]``  out  M5     29.964
-41     ``ring_in_data[15]``   in   M7     29.968
-42     ``ring_in_data[13]``   in   M5     30.060
-43     ``ring_in_data[12]``   in   M7     30.096
-44     ``ring_in_data[32]``   in   M5     30.156
-45     ``ring_in_data[9]``    in   M7     30.224
-46     ``ring_in_data[0]``    in   M5     30.252
-47     ``ring_out_data[32]``  out  M5     30.348
-48     ``ring_in_data[3]``    in   M7     30.352
-49     ``ring_out_data[0]``   out  M5     30.732
-50     ``ring_in_data[4]``    in   M5     30.828
-51     ``ring_in_data[14]``   in   M7     30.864
-52     ``ring_in_data[8]``    in   M5     30.924
-53     ``ring_in_data[1]``    in   M7     30.992
-54     ``ring_in_data[2]``    in   M5     31.020
-55     ``ring_out_data[9]``   out  M5     31.116
-56     ``ring_in_data[5]``    in   M5     31.308
-57     ``ring_in_data[7]``    in   M7     31.376
-58     ``ring_in_data[6]``    in   M5     31.404
-59     ``ring_out_data[3]``   out  M5     31.500
-60     ``ring_out_data[5]``   out  M7     31.504
-61     ``ring_in_data[16]``   in   M5     31.596
-62     ``ring_in_data[17]``   in   M7     31.632
-63     ``ring_out_data[6]``   out  M5     31.692
-64     ``ring_in_data[18]``   in   M7     31.760
-65     ``ring_out_data[16]``  out  M5     31.788
-66     ``ring_out_data[17]``  out  M5     31.884
-67     ``ring_out_data[7]``   out  M7     31.888
-68     ``ring_out_data[4]``   out  M5     31.980
-69     ``ring_in_data[19]``   in   M7     32.016
-70     ``ring_out_data[18]``  out  M5     32.076
-71     ``ring_out_data[8]``   out  M7     32.144
-72     ``ring_rst_n``         in   M5     32.172
-73     ``ring_out_data[14]``  out  M5     32.268
-74     ``ring_out_data[19]``  out  M7     32.272
-75     ``ring_out_data[1]``   out  M5     32.364
-76     ``ring_in_data[20]``   in   M7     32.400
-77     ``ring_out_data[2]``   out  M5     32.460
-78     ``ring_out_data[20]``  out  M5     32.652
-79     ``ring_in_data[31]``   in   M7     33.296
-80     ``ring_in_data[21]``   in   M5     33.324
-81     ``ring_in_data[29]``   in   M5     33.420
-82     ``ring_out_data[21]``  out  M7     33.424
-83     ``ring_in_data[24]``   in   M5     33.516
-84     ``ring_in_data[25]``   in   M7     33.552
-85     ``ring_in_data[27]``   in   M5     33.612
-86     ``ring_in_data[28]``   in   M7     33.680
-87     ``ring_in_data[30]``   in   M5     33.708
-88     ``ring_in_data[23]``   in   M5     33.804
-89     ``ring_in_data[26]``   in   M7     33.808
-90     ``ring_in_data[22]``   in   M5     33.900
-91     ``ring_out_data[24]``  out  M7     33.936
-92     ``ring_out_data[27]``  out  M5     33.996
-93     ``ring_out_data[23]``  out  M7     34.064
-94     ``ring_out_data[25]``  out  M5     34.092
-95     ``ring_out_data[26]``  out  M5     34.188
-96     ``ring_out_data[22]``  out  M7     34.192
-97     ``ring_out_data[29]``  out  M5     34.284
-98     ``ring_out_data[28]``  out  M7     34.320
-99     ``ring_out_data[30]``  out  M5     34.380
-100    ``ring_out_data[31]``  out  M7     34.448
+1      ``ring_out_data[42]``  out  M5     27.180
+2      ``ring_out_data[34]``  out  M5     27.276
+3      ``ring_out_data[47]``  out  M7     27.280
+4      ``ring_out_data[38]``  out  M5     27.372
+5      ``ring_in_data[38]``   in   M7     27.408
+6      ``ring_out_data[39]``  out  M5     27.468
+7      ``ring_out_data[36]``  out  M7     27.536
+8      ``ring_in_data[34]``   in   M5     27.564
+9      ``ring_out_data[37]``  out  M5     27.660
+10     ``ring_out_data[35]``  out  M7     27.664
+11     ``ring_in_data[39]``   in   M5     27.756
+12     ``ring_in_data[37]``   in   M7     27.792
+13     ``ring_in_data[44]``   in   M5     27.852
+14     ``ring_in_data[42]``   in   M7     27.920
+15     ``ring_in_data[36]``   in   M5     27.948
+16     ``ring_in_data[35]``   in   M5     28.044
+17     ``ring_in_data[45]``   in   M7     28.048
+18     ``ring_in_valid``      in   M5     28.236
+19     ``ring_in_data[46]``   in   M5     28.332
+20     ``ring_rst_n``         in   M7     28.560
+21     ``ring_in_data[47]``   in   M5     28.620
+22     ``ring_out_data[45]``  out  M7     28.688
+23     ``ring_out_data[44]``  out  M5     28.716
+24     ``ring_out_data[9]``   out  M7     28.816
+25     ``ring_out_data[41]``  out  M5     28.908
+26     ``ring_out_data[46]``  out  M7     28.944
+27     ``ring_in_data[41]``   in   M5     29.004
+28     ``ring_in_data[40]``   in   M5     29.196
+29     ``ring_out_data[40]``  out  M7     29.200
+30     ``ring_in_data[43]``   in   M7     29.456
+31     ``ring_in_data[9]``    in   M5     29.484
+32     ``ring_in_data[0]``    in   M5     29.580
+33     ``ring_in_data[10]``   in   M7     29.584
+34     ``ring_in_data[11]``   in   M5     29.676
+35     ``ring_in_data[3]``    in   M7     29.712
+36     ``ring_in_data[33]``   in   M5     29.772
+37     ``ring_out_data[43]``  out  M7     29.840
+38     ``ring_in_data[8]``    in   M5     29.868
+39     ``ring_in_data[32]``   in   M5     29.964
+40     ``ring_clk``           in   M7     29.968
+41     ``ring_out_data[33]``  out  M5     30.060
+42     ``ring_out_valid``     out  M7     30.096
+43     ``ring_out_data[3]``   out  M5     30.156
+44     ``ring_out_data[32]``  out  M7     30.224
+45     ``ring_out_data[0]``   out  M5     30.252
+46     ``ring_in_data[15]``   in   M7     30.352
+47     ``ring_out_data[10]``  out  M5     30.444
+48     ``ring_in_data[1]``    in   M7     30.480
+49     ``ring_in_data[12]``   in   M5     30.540
+50     ``ring_in_data[13]``   in   M7     30.608
+51     ``ring_in_data[2]``    in   M5     30.636
+52     ``ring_in_data[14]``   in   M5     30.732
+53     ``ring_out_data[11]``  out  M7     30.736
+54     ``ring_in_data[4]``    in   M5     30.828
+55     ``ring_out_data[8]``   out  M7     30.864
+56     ``ring_in_data[5]``    in   M7     31.120
+57     ``ring_in_data[6]``    in   M5     31.212
+58     ``ring_in_data[7]``    in   M7     31.248
+59     ``ring_out_data[5]``   out  M5     31.308
+60     ``ring_out_data[6]``   out  M7     31.376
+61     ``ring_out_data[7]``   out  M5     31.404
+62     ``ring_out_data[1]``   out  M7     31.760
+63     ``ring_out_data[2]``   out  M5     31.788
+64     ``ring_out_data[14]``  out  M5     31.884
+65     ``ring_out_data[12]``  out  M7     31.888
+66     ``ring_out_data[15]``  out  M5     31.980
+67     ``ring_out_data[13]``  out  M7     32.016
+68     ``ring_out_data[4]``   out  M5     32.076
+69     ``ring_in_data[24]``   in   M7     32.144
+70     ``ring_in_data[22]``   in   M5     32.172
+71     ``ring_in_data[23]``   in   M5     32.268
+72     ``ring_in_data[26]``   in   M7     32.272
+73     ``ring_out_data[22]``  out  M5     32.364
+74     ``ring_out_data[24]``  out  M7     32.400
+75     ``ring_out_data[23]``  out  M5     32.460
+76     ``ring_out_data[26]``  out  M7     32.528
+77     ``ring_in_data[16]``   in   M5     33.036
+78     ``ring_in_data[31]``   in   M7     33.296
+79     ``ring_out_data[16]``  out  M5     33.324
+80     ``ring_out_data[31]``  out  M7     33.552
+81     ``ring_in_data[20]``   in   M7     33.808
+82     ``ring_out_data[20]``  out  M5     33.996
+83     ``ring_in_data[28]``   in   M7     34.064
+84     ``ring_in_data[18]``   in   M5     34.092
+85     ``ring_in_data[25]``   in   M5     34.188
+86     ``ring_in_data[27]``   in   M7     34.192
+87     ``ring_in_data[17]``   in   M5     34.284
+88     ``ring_in_data[29]``   in   M7     34.320
+89     ``ring_in_data[30]``   in   M5     34.380
+90     ``ring_in_data[21]``   in   M7     34.448
+91     ``ring_in_data[19]``   in   M5     34.476
+92     ``ring_out_data[28]``  out  M5     34.572
+93     ``ring_out_data[18]``  out  M7     34.576
+94     ``ring_out_data[25]``  out  M5     34.668
+95     ``ring_out_data[27]``  out  M7     34.704
+96     ``ring_out_data[17]``  out  M5     34.764
+97     ``ring_out_data[29]``  out  M7     34.832
+98     ``ring_out_data[30]``  out  M5     34.860
+99     ``ring_out_data[21]``  out  M5     34.956
+100    ``ring_out_data[19]``  out  M7     34.960
 =====  =====================  ===  =====  ======
 
 10.2 East edge
@@ -1493,383 +1490,383 @@ in y.
 =====  ======================  ===  =====  =======
 Order  Pin                     Dir  Layer  y (um)
 =====  ======================  ===  =====  =======
-1      ``tr_eval_tdata[89]``   out  M6     205.712
-2      ``tr_eval_tdata[58]``   out  M4     205.740
-3      ``tr_eval_tdata[59]``   out  M4     205.836
-4      ``tr_eval_tdata[79]``   out  M6     205.840
-5      ``tr_eval_tdata[90]``   out  M4     205.932
-6      ``tr_eval_tdata[82]``   out  M6     205.968
-7      ``tr_eval_tdata[73]``   out  M4     206.028
-8      ``tr_eval_tdata[91]``   out  M6     206.096
-9      ``tr_eval_tdata[84]``   out  M4     206.124
-10     ``tr_eval_tdata[56]``   out  M4     206.220
-11     ``tr_eval_tdata[92]``   out  M6     206.224
-12     ``tr_eval_tdata[57]``   out  M4     206.316
-13     ``tr_eval_tdata[54]``   out  M6     206.352
-14     ``tr_eval_tdata[78]``   out  M4     206.412
-15     ``tr_eval_tdata[86]``   out  M6     206.480
-16     ``tr_eval_tdata[87]``   out  M6     206.608
-17     ``tr_eval_tdata[83]``   out  M6     206.992
-18     ``tr_eval_tdata[63]``   out  M4     208.044
-19     ``tr_eval_tdata[187]``  out  M6     208.528
-20     ``tr_eval_tdata[181]``  out  M4     208.716
-21     ``tr_eval_tdata[206]``  out  M6     208.784
-22     ``tr_eval_tdata[210]``  out  M4     208.812
-23     ``tr_eval_tdata[214]``  out  M6     209.296
-24     ``tr_eval_tdata[183]``  out  M6     209.424
-25     ``tr_eval_tdata[178]``  out  M4     209.484
-26     ``tr_eval_tdata[213]``  out  M4     209.580
-27     ``tr_eval_tdata[211]``  out  M4     209.676
-28     ``tr_eval_tdata[208]``  out  M4     209.772
-29     ``tr_eval_tdata[202]``  out  M6     209.808
-30     ``tr_eval_tdata[203]``  out  M4     209.868
-31     ``tr_eval_tdata[216]``  out  M4     210.540
-32     ``tr_eval_tdata[207]``  out  M4     210.924
-33     ``tr_eval_tdata[182]``  out  M6     211.216
-34     ``tr_eval_tdata[180]``  out  M4     211.596
-35     ``tr_eval_tdata[197]``  out  M6     212.496
-36     ``tr_eval_tdata[80]``   out  M6     212.624
-37     ``tr_eval_tdata[215]``  out  M4     212.844
-38     ``tr_eval_tdata[204]``  out  M4     213.228
-39     ``tr_eval_tdata[188]``  out  M6     213.904
-40     ``tr_eval_tdata[45]``   out  M6     214.288
-41     ``tr_eval_tdata[76]``   out  M4     214.380
-42     ``tr_eval_tdata[64]``   out  M6     214.544
-43     ``tr_eval_tdata[169]``  out  M4     214.572
-44     ``tr_eval_tdata[74]``   out  M6     215.184
-45     ``tr_eval_tdata[198]``  out  M4     215.244
-46     ``tr_eval_tdata[200]``  out  M6     215.696
-47     ``tr_eval_tdata[88]``   out  M4     216.492
-48     ``tr_eval_tdata[179]``  out  M6     217.104
-49     ``tr_eval_tdata[209]``  out  M4     217.548
-50     ``tr_eval_tdata[55]``   out  M4     217.932
-51     ``tr_eval_tdata[85]``   out  M6     218.000
-52     ``tr_eval_tdata[75]``   out  M4     219.180
-53     ``tr_eval_tdata[199]``  out  M6     219.664
-54     ``tr_eval_tdata[186]``  out  M4     220.140
-55     ``tr_eval_tdata[201]``  out  M6     220.176
-56     ``tr_eval_tdata[77]``   out  M4     220.428
-57     ``tr_eval_tdata[62]``   out  M6     220.432
-58     ``tr_eval_tdata[19]``   out  M4     220.620
-59     ``tr_eval_tdata[60]``   out  M4     220.908
-60     ``tr_eval_tdata[143]``  out  M4     221.484
-61     ``tr_eval_tdata[184]``  out  M4     222.540
-62     ``tr_eval_tdata[67]``   out  M6     222.864
-63     ``tr_eval_tdata[195]``  out  M4     223.212
-64     ``tr_eval_tdata[189]``  out  M6     223.376
-65     ``tr_eval_tdata[185]``  out  M4     223.500
-66     ``tr_eval_tdata[65]``   out  M6     223.504
-67     ``tr_eval_tdata[61]``   out  M6     223.760
-68     ``tr_eval_tdata[191]``  out  M6     224.016
-69     ``tr_eval_tdata[71]``   out  M6     224.656
-70     ``tr_eval_tdata[175]``  out  M4     225.516
-71     ``tr_eval_tdata[196]``  out  M6     225.552
-72     ``tr_eval_tdata[72]``   out  M4     225.900
-73     ``tr_eval_tdata[51]``   out  M6     226.320
-74     ``tr_eval_tdata[212]``  out  M6     226.704
-75     ``tr_eval_tdata[147]``  out  M4     226.764
-76     ``tr_eval_tdata[24]``   out  M6     226.832
-77     ``tr_eval_tdata[148]``  out  M4     227.052
-78     ``tr_eval_tdata[16]``   out  M6     227.984
-79     ``tr_eval_tdata[205]``  out  M4     228.780
-80     ``tr_eval_tdata[81]``   out  M4     228.972
-81     ``tr_eval_tdata[23]``   out  M6     229.008
-82     ``tr_eval_tdata[192]``  out  M4     229.068
-83     ``tr_eval_tdata[140]``  out  M6     229.136
-84     ``tr_eval_tdata[53]``   out  M4     229.356
-85     ``tr_eval_tdata[177]``  out  M6     229.520
-86     ``tr_eval_tdata[68]``   out  M6     229.648
-87     ``tr_eval_tdata[144]``  out  M4     230.508
-88     ``tr_eval_tdata[190]``  out  M4     231.468
-89     ``tr_eval_tdata[66]``   out  M4     231.660
-90     ``tr_eval_tdata[20]``   out  M6     231.696
-91     ``tr_eval_tdata[70]``   out  M4     232.620
-92     ``tr_eval_tdata[174]``  out  M4     232.908
-93     ``tr_eval_tdata[50]``   out  M6     232.976
-94     ``tr_eval_tdata[142]``  out  M4     233.196
-95     ``tr_eval_tdata[17]``   out  M6     233.232
-96     ``tr_eval_tdata[139]``  out  M4     233.292
-97     ``tr_eval_tdata[194]``  out  M6     234.128
-98     ``tr_eval_tdata[11]``   out  M6     234.512
-99     ``tr_eval_tdata[193]``  out  M4     234.636
-100    ``tr_eval_tdata[173]``  out  M4     234.828
-101    ``tr_eval_tdata[113]``  out  M4     235.020
-102    ``tr_eval_tdata[18]``   out  M6     235.024
-103    ``tr_eval_tdata[237]``  out  M4     235.116
-104    ``tr_eval_tdata[135]``  out  M6     235.280
-105    ``tr_eval_tdata[69]``   out  M4     235.308
-106    ``tr_eval_tdata[141]``  out  M6     235.408
-107    ``tr_eval_tdata[15]``   out  M6     235.664
-108    ``tr_eval_tdata[49]``   out  M6     236.048
-109    ``tr_eval_tdata[145]``  out  M4     237.036
-110    ``tr_eval_tdata[123]``  out  M4     237.228
-111    ``tr_eval_tdata[167]``  out  M6     237.968
-112    ``tr_eval_tdata[172]``  out  M4     238.092
-113    ``tr_chal_tdata[84]``   in   M6     238.096
-114    ``tr_eval_tdata[247]``  out  M4     238.188
-115    ``tr_chal_tdata[87]``   in   M6     238.224
-116    ``tr_chal_tdata[80]``   in   M4     238.284
-117    ``tr_eval_tdata[48]``   out  M6     238.352
-118    ``tr_chal_tdata[83]``   in   M4     238.380
-119    ``tr_chal_tdata[79]``   in   M4     238.476
-120    ``tr_chal_tdata[82]``   in   M6     238.480
-121    ``tr_chal_tdata[86]``   in   M4     238.572
-122    ``tr_chal_tdata[81]``   in   M6     238.608
-123    ``tr_chal_tdata[88]``   in   M4     238.668
-124    ``tr_chal_tdata[85]``   in   M6     238.736
-125    ``tr_chal_tdata[89]``   in   M4     238.764
-126    ``tr_chal_tdata[92]``   in   M6     238.864
-127    ``tr_chal_tdata[90]``   in   M4     238.956
-128    ``tr_eval_tdata[21]``   out  M6     239.120
-129    ``tr_chal_tdata[78]``   in   M4     239.148
-130    ``tr_eval_tdata[43]``   out  M4     239.244
-131    ``tr_chal_tdata[66]``   in   M4     239.340
-132    ``tr_chal_tdata[65]``   in   M6     239.376
-133    ``tr_chal_tdata[63]``   in   M4     239.436
-134    ``tr_chal_tdata[91]``   in   M6     239.504
-135    ``tr_chal_tdata[67]``   in   M4     239.628
-136    ``tr_chal_tdata[72]``   in   M4     239.724
-137    ``tr_chal_tdata[64]``   in   M6     239.760
-138    ``tr_chal_tdata[62]``   in   M4     239.820
-139    ``tr_chal_tdata[69]``   in   M6     239.888
-140    ``tr_chal_tdata[70]``   in   M4     240.012
-141    ``tr_chal_tdata[75]``   in   M6     240.016
-142    ``tr_chal_tdata[68]``   in   M4     240.108
-143    ``tr_eval_tdata[108]``  out  M6     240.144
-144    ``tr_chal_tdata[73]``   in   M4     240.204
-145    ``tr_eval_tdata[232]``  out  M6     240.272
-146    ``tr_chal_tdata[76]``   in   M4     240.300
-147    ``tr_chal_tdata[71]``   in   M4     240.396
-148    ``tr_chal_tdata[74]``   in   M6     240.400
-149    ``tr_chal_tdata[77]``   in   M4     240.492
-150    ``tr_eval_tdata[138]``  out  M4     241.356
-151    ``tr_eval_tdata[171]``  out  M4     242.220
-152    ``tr_eval_tdata[47]``   out  M4     242.700
-153    ``tr_eval_tdata[14]``   out  M6     242.960
-154    ``tr_eval_tdata[137]``  out  M4     242.988
-155    ``tr_eval_tdata[149]``  out  M4     243.276
-156    ``tr_eval_tdata[238]``  out  M4     243.852
-157    ``tr_eval_tdata[114]``  out  M6     243.856
-158    ``tr_eval_tdata[228]``  out  M6     244.112
-159    ``tr_eval_tdata[25]``   out  M4     244.524
-160    ``tr_eval_tdata[13]``   out  M4     245.196
-161    ``tr_eval_tdata[134]``  out  M4     245.868
-162    ``tr_eval_tdata[104]``  out  M6     246.032
-163    ``tr_eval_tdata[160]``  out  M6     246.416
-164    ``tr_eval_tdata[22]``   out  M4     246.636
-165    ``tr_eval_tdata[146]``  out  M6     246.672
-166    ``tr_eval_tdata[130]``  out  M4     246.732
-167    ``tr_eval_tdata[163]``  out  M4     246.828
-168    ``tr_eval_tdata[36]``   out  M4     246.924
-169    ``tr_eval_tdata[109]``  out  M6     247.056
-170    ``tr_eval_tdata[131]``  out  M6     247.184
-171    ``tr_eval_tdata[233]``  out  M4     247.308
-172    ``tr_eval_tdata[39]``   out  M4     247.884
-173    ``tr_eval_tdata[132]``  out  M6     247.952
-174    ``tr_eval_tdata[10]``   out  M4     248.364
-175    ``tr_eval_tdata[7]``    out  M6     248.464
-176    ``tr_eval_tdata[218]``  out  M4     248.844
-177    ``tr_eval_tdata[6]``    out  M6     248.976
-178    ``tr_eval_tdata[246]``  out  M4     249.132
-179    ``tr_eval_tdata[243]``  out  M4     249.516
-180    ``tr_eval_tdata[119]``  out  M6     249.616
-181    ``tr_eval_tdata[225]``  out  M4     249.708
-182    ``tr_eval_tdata[122]``  out  M6     249.744
-183    ``tr_eval_tdata[8]``    out  M6     250.000
-184    ``tr_eval_tdata[94]``   out  M6     250.128
-185    ``tr_eval_tdata[162]``  out  M6     250.896
-186    ``tr_eval_tdata[9]``    out  M4     251.244
-187    ``tr_eval_tdata[229]``  out  M4     251.340
-188    ``tr_eval_tdata[38]``   out  M6     251.408
-189    ``tr_eval_tdata[242]``  out  M4     251.820
-190    ``tr_eval_tdata[157]``  out  M4     252.012
-191    ``tr_eval_tdata[118]``  out  M4     252.204
-192    ``tr_eval_tdata[133]``  out  M6     252.432
-193    ``tr_eval_tdata[105]``  out  M4     252.780
-194    ``tr_eval_tdata[151]``  out  M4     252.972
-195    ``tr_eval_tdata[217]``  out  M4     253.068
-196    ``tr_chal_tdata[112]``  in   M4     253.260
-197    ``tr_chal_tdata[116]``  in   M6     253.328
-198    ``tr_chal_tdata[113]``  in   M4     253.356
-199    ``tr_eval_tdata[93]``   out  M4     253.452
-200    ``tr_eval_tdata[33]``   out  M6     253.456
-201    ``tr_chal_tdata[115]``  in   M4     253.548
-202    ``tr_chal_tdata[111]``  in   M6     253.584
-203    ``tr_chal_tdata[110]``  in   M4     253.644
-204    ``tr_chal_tdata[114]``  in   M6     253.712
-205    ``tr_eval_tdata[150]``  out  M4     253.740
-206    ``tr_chal_tdata[109]``  in   M4     253.836
-207    ``tr_chal_tdata[117]``  in   M6     253.840
-208    ``tr_chal_tdata[118]``  in   M6     253.968
-209    ``tr_chal_tdata[122]``  in   M4     254.028
-210    ``tr_eval_tdata[236]``  out  M6     254.096
-211    ``tr_chal_tdata[123]``  in   M4     254.124
-212    ``tr_chal_tdata[119]``  in   M4     254.220
-213    ``tr_chal_tdata[121]``  in   M6     254.224
-214    ``tr_chal_tdata[120]``  in   M4     254.316
-215    ``tr_eval_tdata[112]``  out  M6     254.608
-216    ``tr_eval_tdata[27]``   out  M6     254.736
-217    ``tr_eval_tdata[164]``  out  M4     254.796
-218    ``tr_chal_tdata[107]``  in   M6     254.864
-219    ``tr_eval_tdata[26]``   out  M4     254.892
-220    ``tr_chal_tdata[105]``  in   M4     254.988
-221    ``tr_chal_tdata[106]``  in   M6     254.992
-222    ``tr_chal_tdata[101]``  in   M4     255.084
-223    ``tr_chal_tdata[108]``  in   M6     255.120
-224    ``tr_eval_tdata[127]``  out  M4     255.180
-225    ``tr_chal_tdata[103]``  in   M6     255.248
-226    ``tr_chal_tdata[104]``  in   M6     255.376
-227    ``tr_chal_tdata[102]``  in   M4     255.468
-228    ``tr_eval_tdata[129]``  out  M4     255.564
-229    ``tr_eval_tdata[5]``    out  M4     255.660
-230    ``tr_eval_tdata[128]``  out  M4     255.756
-231    ``tr_chal_tdata[99]``   in   M6     255.760
-232    ``tr_chal_tdata[94]``   in   M4     255.852
-233    ``tr_chal_tdata[93]``   in   M6     255.888
-234    ``tr_chal_tdata[97]``   in   M4     255.948
-235    ``tr_chal_tdata[95]``   in   M6     256.016
-236    ``tr_chal_tdata[100]``  in   M4     256.044
-237    ``tr_chal_tdata[96]``   in   M4     256.140
-238    ``tr_chal_tdata[98]``   in   M6     256.144
-239    ``tr_eval_tdata[40]``   out  M6     256.272
-240    ``tr_eval_tdata[158]``  out  M4     256.332
-241    ``tr_eval_tdata[101]``  out  M4     257.004
-242    ``tr_eval_tdata[4]``    out  M6     257.040
-243    ``tr_eval_tdata[235]``  out  M4     257.292
-244    ``tr_eval_tdata[111]``  out  M4     257.580
-245    ``tr_eval_tdata[3]``    out  M4     258.156
-246    ``tr_eval_tdata[223]``  out  M4     258.444
-247    ``tr_eval_tdata[34]``   out  M6     258.448
-248    ``tr_eval_tdata[153]``  out  M4     258.540
-249    ``tr_eval_tdata[29]``   out  M6     258.704
-250    ``tr_eval_tdata[176]``  out  M4     259.116
-251    ``tr_eval_tdata[239]``  out  M4     259.788
-252    ``tr_eval_tdata[52]``   out  M6     259.984
-253    ``tr_eval_tdata[99]``   out  M4     260.076
-254    ``tr_eval_tdata[115]``  out  M6     260.240
-255    ``tr_eval_tdata[126]``  out  M4     261.228
-256    ``tr_eval_tdata[152]``  out  M4     261.996
-257    ``tr_eval_tdata[28]``   out  M6     262.032
-258    ``tr_eval_tdata[240]``  out  M6     262.416
-259    ``tr_eval_tdata[161]``  out  M4     262.476
-260    ``tr_eval_tdata[116]``  out  M4     262.860
-261    ``tr_eval_tdata[2]``    out  M6     263.056
-262    ``tr_eval_tlast``       out  M6     263.696
-263    ``tr_eval_tdata[226]``  out  M4     263.820
-264    ``tr_eval_tdata[37]``   out  M4     263.916
-265    ``tr_eval_tready``      in   M6     264.080
-266    ``tr_eval_tvalid``      out  M4     264.108
-267    ``tr_chal_tvalid``      in   M4     264.684
-268    ``tr_chal_tready``      out  M4     264.876
-269    ``tr_eval_tdata[234]``  out  M4     265.452
-270    ``tr_eval_tdata[231]``  out  M6     265.744
-271    ``tr_eval_tdata[110]``  out  M4     265.932
-272    ``tr_eval_tdata[166]``  out  M4     266.412
-273    ``tr_eval_tdata[230]``  out  M4     266.604
-274    ``tr_eval_tdata[220]``  out  M4     266.988
-275    ``tr_eval_tdata[244]``  out  M4     267.372
-276    ``tr_eval_tdata[102]``  out  M6     267.408
-277    ``tr_eval_tdata[222]``  out  M4     267.468
-278    ``tr_eval_tdata[168]``  out  M6     267.536
-279    ``tr_eval_tdata[241]``  out  M4     267.564
-280    ``tr_eval_tdata[165]``  out  M4     267.660
-281    ``tr_eval_tdata[227]``  out  M6     267.664
-282    ``tr_eval_tdata[245]``  out  M4     268.236
-283    ``tr_eval_tdata[219]``  out  M4     268.332
-284    ``tr_eval_tdata[125]``  out  M4     268.428
-285    ``tr_eval_tdata[224]``  out  M6     268.432
-286    ``tr_eval_tdata[124]``  out  M4     268.524
-287    ``tr_eval_tdata[170]``  out  M4     268.620
-288    ``tr_eval_tdata[156]``  out  M6     268.688
-289    ``tr_eval_tdata[221]``  out  M4     268.716
-290    ``tr_eval_tdata[154]``  out  M4     268.812
-291    ``tr_eval_tdata[159]``  out  M6     268.816
-292    ``tr_eval_tdata[136]``  out  M4     268.908
-293    ``tr_eval_tdata[155]``  out  M6     268.944
-294    ``tr_eval_tdata[117]``  out  M4     269.100
-295    ``tr_eval_tdata[96]``   out  M4     269.292
-296    ``tr_eval_tdata[106]``  out  M4     269.388
-297    ``tr_eval_tdata[41]``   out  M6     269.456
-298    ``tr_eval_tdata[30]``   out  M6     269.584
-299    ``tr_eval_tdata[98]``   out  M4     269.676
-300    ``tr_eval_tdata[32]``   out  M6     269.712
-301    ``tr_eval_tdata[95]``   out  M4     269.772
-302    ``tr_eval_tdata[107]``  out  M6     269.840
-303    ``tr_eval_tdata[46]``   out  M4     269.868
-304    ``tr_eval_tdata[31]``   out  M4     269.964
-305    ``tr_eval_tdata[120]``  out  M6     269.968
-306    ``tr_eval_tdata[103]``  out  M4     270.060
-307    ``tr_eval_tdata[100]``  out  M6     270.096
-308    ``tr_eval_tdata[121]``  out  M4     270.156
-309    ``tr_eval_tdata[12]``   out  M6     270.224
-310    ``tr_eval_tdata[35]``   out  M4     270.252
-311    ``tr_eval_tdata[42]``   out  M4     270.348
-312    ``tr_eval_tdata[44]``   out  M6     270.352
-313    ``tr_eval_tdata[0]``    out  M4     270.444
-314    ``tr_eval_tdata[97]``   out  M6     270.480
-315    ``tr_eval_tdata[1]``    out  M4     270.540
-316    ``tr_chal_tdata[55]``   in   M6     272.016
-317    ``tr_chal_tdata[56]``   in   M4     272.076
-318    ``tr_chal_tdata[58]``   in   M6     272.144
-319    ``tr_chal_tdata[57]``   in   M4     272.172
-320    ``tr_chal_tdata[34]``   in   M4     272.364
-321    ``tr_chal_tdata[59]``   in   M6     272.400
-322    ``tr_chal_tdata[35]``   in   M4     272.460
-323    ``tr_chal_tdata[60]``   in   M6     272.528
-324    ``tr_chal_tdata[61]``   in   M4     272.556
-325    ``tr_chal_tdata[38]``   in   M4     272.652
-326    ``tr_chal_tdata[31]``   in   M6     272.656
-327    ``tr_chal_tdata[37]``   in   M4     272.748
-328    ``tr_chal_tdata[33]``   in   M6     272.784
-329    ``tr_chal_tdata[36]``   in   M4     272.844
-330    ``tr_chal_tdata[32]``   in   M4     272.940
-331    ``tr_chal_tdata[42]``   in   M6     273.040
-332    ``tr_chal_tdata[39]``   in   M4     273.132
-333    ``tr_chal_tdata[41]``   in   M6     273.168
-334    ``tr_chal_tdata[40]``   in   M4     273.228
-335    ``tr_chal_tdata[45]``   in   M4     273.324
-336    ``tr_chal_tdata[43]``   in   M4     273.420
-337    ``tr_chal_tdata[44]``   in   M6     273.424
-338    ``tr_chal_tdata[46]``   in   M4     273.516
-339    ``tr_chal_tdata[50]``   in   M6     273.552
-340    ``tr_chal_tdata[49]``   in   M4     273.612
-341    ``tr_chal_tdata[48]``   in   M4     273.708
-342    ``tr_chal_tdata[47]``   in   M4     273.804
-343    ``tr_chal_tdata[53]``   in   M4     273.900
-344    ``tr_chal_tdata[54]``   in   M6     273.936
-345    ``tr_chal_tdata[51]``   in   M4     273.996
-346    ``tr_chal_tdata[52]``   in   M6     274.064
-347    ``tr_chal_tdata[9]``    in   M4     275.148
-348    ``tr_chal_tdata[10]``   in   M6     275.216
-349    ``tr_chal_tdata[11]``   in   M4     275.244
-350    ``tr_chal_tdata[1]``    in   M4     275.340
-351    ``tr_chal_tdata[8]``    in   M6     275.344
-352    ``tr_chal_tdata[6]``    in   M4     275.436
-353    ``tr_chal_tdata[5]``    in   M6     275.472
-354    ``tr_chal_tdata[7]``    in   M4     275.532
-355    ``tr_chal_tdata[3]``    in   M6     275.600
-356    ``tr_chal_tdata[13]``   in   M4     275.628
-357    ``tr_chal_tdata[0]``    in   M4     275.724
-358    ``tr_chal_tdata[12]``   in   M6     275.728
-359    ``tr_chal_tdata[4]``    in   M4     275.820
-360    ``tr_chal_tdata[14]``   in   M6     275.856
-361    ``tr_chal_tdata[2]``    in   M4     275.916
-362    ``tr_chal_tdata[15]``   in   M4     276.108
-363    ``tr_chal_tdata[25]``   in   M4     276.204
-364    ``tr_chal_tdata[20]``   in   M6     276.368
-365    ``tr_chal_tdata[22]``   in   M4     276.396
-366    ``tr_chal_tdata[19]``   in   M4     276.492
-367    ``tr_chal_tdata[21]``   in   M6     276.496
-368    ``tr_chal_tdata[30]``   in   M4     276.588
-369    ``tr_chal_tdata[23]``   in   M6     276.624
-370    ``tr_chal_tdata[16]``   in   M4     276.684
-371    ``tr_chal_tdata[29]``   in   M6     276.752
-372    ``tr_chal_tdata[18]``   in   M4     276.780
-373    ``tr_chal_tdata[17]``   in   M4     276.876
-374    ``tr_chal_tdata[28]``   in   M6     276.880
-375    ``tr_chal_tdata[24]``   in   M4     276.972
-376    ``tr_chal_tdata[27]``   in   M6     277.008
-377    ``tr_chal_tdata[26]``   in   M4     277.068
+1      ``tr_eval_tdata[47]``   out  M4     200.460
+2      ``tr_eval_tdata[52]``   out  M6     200.464
+3      ``tr_eval_tdata[48]``   out  M4     200.556
+4      ``tr_eval_tdata[58]``   out  M6     200.592
+5      ``tr_eval_tdata[57]``   out  M4     200.652
+6      ``tr_eval_tdata[104]``  out  M6     200.720
+7      ``tr_eval_tdata[103]``  out  M4     200.748
+8      ``tr_eval_tdata[53]``   out  M4     200.844
+9      ``tr_eval_tdata[105]``  out  M6     200.848
+10     ``tr_eval_tdata[50]``   out  M4     200.940
+11     ``tr_eval_tdata[55]``   out  M6     200.976
+12     ``tr_eval_tdata[51]``   out  M4     201.036
+13     ``tr_eval_tdata[107]``  out  M6     201.104
+14     ``tr_eval_tdata[106]``  out  M4     201.132
+15     ``tr_eval_tdata[41]``   out  M4     201.228
+16     ``tr_eval_tdata[108]``  out  M6     201.232
+17     ``tr_eval_tdata[102]``  out  M6     201.360
+18     ``tr_eval_tdata[56]``   out  M6     201.488
+19     ``tr_eval_tdata[100]``  out  M4     201.516
+20     ``tr_eval_tdata[60]``   out  M4     201.804
+21     ``tr_eval_tdata[111]``  out  M4     201.900
+22     ``tr_eval_tdata[110]``  out  M4     202.188
+23     ``tr_eval_tdata[54]``   out  M6     202.384
+24     ``tr_eval_tdata[171]``  out  M4     202.476
+25     ``tr_eval_tdata[178]``  out  M6     202.512
+26     ``tr_eval_tdata[229]``  out  M6     202.640
+27     ``tr_eval_tdata[226]``  out  M4     202.668
+28     ``tr_eval_tdata[172]``  out  M6     202.768
+29     ``tr_eval_tdata[182]``  out  M6     203.024
+30     ``tr_eval_tdata[59]``   out  M4     203.052
+31     ``tr_eval_tdata[175]``  out  M4     203.148
+32     ``tr_eval_tdata[228]``  out  M6     203.152
+33     ``tr_eval_tdata[179]``  out  M4     203.244
+34     ``tr_eval_tdata[123]``  out  M6     203.280
+35     ``tr_eval_tdata[231]``  out  M4     203.340
+36     ``tr_eval_tdata[247]``  out  M6     203.408
+37     ``tr_eval_tdata[174]``  out  M4     203.436
+38     ``tr_eval_tdata[93]``   out  M4     203.532
+39     ``tr_eval_tdata[181]``  out  M6     203.536
+40     ``tr_eval_tdata[235]``  out  M4     203.628
+41     ``tr_eval_tdata[184]``  out  M6     203.664
+42     ``tr_eval_tdata[114]``  out  M4     203.724
+43     ``tr_eval_tdata[227]``  out  M6     203.792
+44     ``tr_eval_tdata[230]``  out  M4     203.820
+45     ``tr_eval_tdata[165]``  out  M4     203.916
+46     ``tr_eval_tdata[232]``  out  M4     204.108
+47     ``tr_eval_tdata[112]``  out  M4     204.396
+48     ``tr_eval_tdata[113]``  out  M4     204.780
+49     ``tr_eval_tdata[183]``  out  M4     205.260
+50     ``tr_eval_tdata[236]``  out  M6     205.328
+51     ``tr_eval_tdata[180]``  out  M6     205.968
+52     ``tr_eval_tdata[176]``  out  M4     206.220
+53     ``tr_eval_tdata[233]``  out  M6     206.352
+54     ``tr_eval_tdata[109]``  out  M4     206.412
+55     ``tr_eval_tdata[42]``   out  M4     206.700
+56     ``tr_eval_tdata[217]``  out  M6     206.736
+57     ``tr_eval_tdata[238]``  out  M6     207.120
+58     ``tr_eval_tdata[177]``  out  M6     207.248
+59     ``tr_eval_tdata[237]``  out  M4     208.236
+60     ``tr_eval_tdata[224]``  out  M4     208.620
+61     ``tr_eval_tdata[166]``  out  M4     208.716
+62     ``tr_eval_tdata[223]``  out  M6     208.784
+63     ``tr_eval_tdata[99]``   out  M4     208.908
+64     ``tr_eval_tdata[97]``   out  M4     209.004
+65     ``tr_eval_tdata[34]``   out  M6     209.040
+66     ``tr_eval_tdata[234]``  out  M6     209.168
+67     ``tr_eval_tdata[45]``   out  M6     210.064
+68     ``tr_eval_tdata[158]``  out  M4     210.156
+69     ``tr_eval_tdata[31]``   out  M6     210.320
+70     ``tr_eval_tdata[221]``  out  M6     210.832
+71     ``tr_eval_tdata[169]``  out  M4     211.116
+72     ``tr_eval_tdata[155]``  out  M4     211.308
+73     ``tr_eval_tdata[240]``  out  M6     211.344
+74     ``tr_eval_tdata[116]``  out  M4     211.500
+75     ``tr_eval_tdata[61]``   out  M4     212.556
+76     ``tr_eval_tdata[185]``  out  M6     213.008
+77     ``tr_eval_tdata[98]``   out  M4     213.612
+78     ``tr_eval_tdata[33]``   out  M4     213.708
+79     ``tr_eval_tdata[222]``  out  M6     213.776
+80     ``tr_eval_tdata[94]``   out  M6     214.416
+81     ``tr_eval_tdata[168]``  out  M4     214.956
+82     ``tr_eval_tdata[157]``  out  M6     215.056
+83     ``tr_eval_tdata[163]``  out  M4     215.532
+84     ``tr_eval_tdata[44]``   out  M6     215.568
+85     ``tr_eval_tdata[35]``   out  M4     215.820
+86     ``tr_eval_tdata[39]``   out  M6     215.824
+87     ``tr_eval_tdata[119]``  out  M4     215.916
+88     ``tr_eval_tdata[243]``  out  M4     216.108
+89     ``tr_eval_tdata[218]``  out  M4     216.780
+90     ``tr_eval_tdata[32]``   out  M6     217.232
+91     ``tr_eval_tdata[159]``  out  M4     217.356
+92     ``tr_eval_tdata[96]``   out  M6     217.360
+93     ``tr_eval_tdata[120]``  out  M6     218.128
+94     ``tr_eval_tdata[38]``   out  M4     218.220
+95     ``tr_eval_tdata[156]``  out  M4     218.412
+96     ``tr_eval_tdata[220]``  out  M4     218.508
+97     ``tr_eval_tdata[244]``  out  M6     218.640
+98     ``tr_eval_tdata[162]``  out  M4     218.700
+99     ``tr_eval_tdata[122]``  out  M4     220.524
+100    ``tr_eval_tdata[239]``  out  M4     220.716
+101    ``tr_eval_tdata[246]``  out  M6     220.816
+102    ``tr_eval_tdata[46]``   out  M6     221.072
+103    ``tr_eval_tdata[170]``  out  M4     221.196
+104    ``tr_eval_tdata[95]``   out  M4     221.772
+105    ``tr_eval_tdata[115]``  out  M6     222.608
+106    ``tr_eval_tdata[117]``  out  M6     222.736
+107    ``tr_eval_tdata[241]``  out  M4     223.020
+108    ``tr_eval_tdata[36]``   out  M4     223.308
+109    ``tr_eval_tdata[160]``  out  M6     223.376
+110    ``tr_eval_tdata[219]``  out  M4     223.404
+111    ``tr_eval_tdata[173]``  out  M6     223.888
+112    ``tr_eval_tdata[242]``  out  M6     224.400
+113    ``tr_eval_tdata[118]``  out  M4     224.844
+114    ``tr_eval_tdata[40]``   out  M6     225.040
+115    ``tr_eval_tdata[49]``   out  M4     225.228
+116    ``tr_eval_tdata[37]``   out  M6     225.808
+117    ``tr_eval_tdata[101]``  out  M4     225.900
+118    ``tr_eval_tdata[161]``  out  M4     226.092
+119    ``tr_eval_tdata[225]``  out  M4     226.860
+120    ``tr_eval_tdata[43]``   out  M6     227.984
+121    ``tr_eval_tdata[245]``  out  M4     228.492
+122    ``tr_eval_tdata[121]``  out  M6     228.880
+123    ``tr_eval_tdata[164]``  out  M6     230.288
+124    ``tr_eval_tdata[167]``  out  M6     230.416
+125    ``tr_eval_tdata[188]``  out  M6     232.336
+126    ``tr_eval_tdata[64]``   out  M6     232.592
+127    ``tr_eval_tdata[1]``    out  M4     233.100
+128    ``tr_eval_tdata[66]``   out  M6     234.384
+129    ``tr_eval_tdata[189]``  out  M4     234.732
+130    ``tr_eval_tdata[65]``   out  M4     234.828
+131    ``tr_eval_tdata[125]``  out  M6     234.896
+132    ``tr_eval_tdata[190]``  out  M6     235.664
+133    ``tr_eval_tdata[186]``  out  M6     235.920
+134    ``tr_eval_tdata[187]``  out  M6     236.688
+135    ``tr_eval_tdata[63]``   out  M4     236.844
+136    ``tr_eval_tdata[124]``  out  M6     237.328
+137    ``tr_eval_tdata[126]``  out  M4     237.420
+138    ``tr_eval_tdata[62]``   out  M6     237.584
+139    ``tr_eval_tdata[0]``    out  M6     238.352
+140    ``tr_eval_tdata[191]``  out  M4     238.956
+141    ``tr_eval_tdata[67]``   out  M4     239.052
+142    ``tr_eval_tdata[2]``    out  M6     239.248
+143    ``tr_eval_tlast``       out  M6     240.016
+144    ``tr_eval_tdata[153]``  out  M4     241.452
+145    ``tr_eval_tvalid``      out  M4     241.740
+146    ``tr_eval_tready``      in   M6     241.808
+147    ``tr_eval_tdata[193]``  out  M4     242.220
+148    ``tr_eval_tdata[147]``  out  M4     242.604
+149    ``tr_eval_tdata[148]``  out  M6     243.088
+150    ``tr_chal_tvalid``      in   M4     243.180
+151    ``tr_chal_tready``      out  M6     243.216
+152    ``tr_eval_tdata[69]``   out  M6     243.472
+153    ``tr_eval_tdata[30]``   out  M4     243.564
+154    ``tr_eval_tdata[29]``   out  M6     243.600
+155    ``tr_eval_tdata[127]``  out  M4     244.716
+156    ``tr_eval_tdata[195]``  out  M4     244.812
+157    ``tr_eval_tdata[154]``  out  M4     245.004
+158    ``tr_eval_tdata[214]``  out  M6     245.008
+159    ``tr_eval_tdata[24]``   out  M4     245.196
+160    ``tr_eval_tdata[152]``  out  M6     245.264
+161    ``tr_eval_tdata[71]``   out  M4     245.676
+162    ``tr_eval_tdata[90]``   out  M6     245.904
+163    ``tr_eval_tdata[216]``  out  M4     246.156
+164    ``tr_eval_tdata[3]``    out  M6     246.544
+165    ``tr_eval_tdata[129]``  out  M4     246.636
+166    ``tr_eval_tdata[28]``   out  M4     247.212
+167    ``tr_eval_tdata[68]``   out  M4     247.404
+168    ``tr_eval_tdata[22]``   out  M4     247.596
+169    ``tr_eval_tdata[192]``  out  M4     247.692
+170    ``tr_eval_tdata[92]``   out  M6     247.696
+171    ``tr_chal_tdata[9]``    in   M4     248.076
+172    ``tr_eval_tdata[194]``  out  M6     248.080
+173    ``tr_eval_tdata[150]``  out  M4     248.172
+174    ``tr_chal_tdata[8]``    in   M6     248.208
+175    ``tr_chal_tdata[10]``   in   M4     248.268
+176    ``tr_chal_tdata[12]``   in   M6     248.336
+177    ``tr_chal_tdata[11]``   in   M4     248.364
+178    ``tr_eval_tdata[5]``    out  M4     248.460
+179    ``tr_chal_tdata[17]``   in   M6     248.464
+180    ``tr_eval_tdata[146]``  out  M4     248.556
+181    ``tr_chal_tdata[21]``   in   M6     248.592
+182    ``tr_chal_tdata[23]``   in   M4     248.652
+183    ``tr_chal_tdata[20]``   in   M6     248.720
+184    ``tr_chal_tdata[22]``   in   M4     248.748
+185    ``tr_eval_tdata[149]``  out  M4     248.844
+186    ``tr_chal_tdata[15]``   in   M6     248.848
+187    ``tr_chal_tdata[14]``   in   M4     248.940
+188    ``tr_chal_tdata[19]``   in   M6     248.976
+189    ``tr_eval_tdata[210]``  out  M4     249.036
+190    ``tr_chal_tdata[16]``   in   M6     249.104
+191    ``tr_chal_tdata[18]``   in   M4     249.132
+192    ``tr_chal_tdata[13]``   in   M4     249.228
+193    ``tr_chal_tdata[29]``   in   M4     249.420
+194    ``tr_chal_tdata[30]``   in   M6     249.488
+195    ``tr_eval_tdata[215]``  out  M4     249.516
+196    ``tr_chal_tdata[28]``   in   M4     249.612
+197    ``tr_eval_tdata[86]``   out  M6     249.616
+198    ``tr_chal_tdata[24]``   in   M4     249.804
+199    ``tr_chal_tdata[26]``   in   M4     249.900
+200    ``tr_eval_tdata[26]``   out  M4     249.996
+201    ``tr_chal_tdata[27]``   in   M6     250.000
+202    ``tr_chal_tdata[25]``   in   M4     250.092
+203    ``tr_chal_tdata[1]``    in   M6     250.128
+204    ``tr_chal_tdata[3]``    in   M4     250.188
+205    ``tr_chal_tdata[4]``    in   M6     250.256
+206    ``tr_chal_tdata[6]``    in   M4     250.284
+207    ``tr_chal_tdata[7]``    in   M4     250.380
+208    ``tr_chal_tdata[2]``    in   M6     250.384
+209    ``tr_eval_tdata[25]``   out  M4     250.476
+210    ``tr_chal_tdata[0]``    in   M6     250.512
+211    ``tr_eval_tdata[140]``  out  M4     250.572
+212    ``tr_chal_tdata[5]``    in   M6     250.640
+213    ``tr_eval_tdata[70]``   out  M4     250.668
+214    ``tr_eval_tdata[16]``   out  M4     250.764
+215    ``tr_eval_tdata[91]``   out  M4     251.052
+216    ``tr_chal_tdata[69]``   in   M4     251.532
+217    ``tr_chal_tdata[64]``   in   M6     251.536
+218    ``tr_eval_tdata[128]``  out  M4     251.628
+219    ``tr_chal_tdata[67]``   in   M6     251.664
+220    ``tr_chal_tdata[65]``   in   M4     251.724
+221    ``tr_chal_tdata[66]``   in   M6     251.792
+222    ``tr_chal_tdata[63]``   in   M4     251.820
+223    ``tr_chal_tdata[62]``   in   M4     251.916
+224    ``tr_chal_tdata[71]``   in   M6     251.920
+225    ``tr_chal_tdata[68]``   in   M4     252.012
+226    ``tr_chal_tdata[74]``   in   M6     252.048
+227    ``tr_chal_tdata[76]``   in   M4     252.108
+228    ``tr_chal_tdata[77]``   in   M4     252.204
+229    ``tr_chal_tdata[70]``   in   M4     252.300
+230    ``tr_chal_tdata[75]``   in   M4     252.396
+231    ``tr_chal_tdata[72]``   in   M6     252.432
+232    ``tr_eval_tdata[196]``  out  M4     252.492
+233    ``tr_chal_tdata[73]``   in   M6     252.560
+234    ``tr_eval_tdata[17]``   out  M4     252.684
+235    ``tr_eval_tdata[72]``   out  M6     252.688
+236    ``tr_eval_tdata[4]``    out  M4     253.068
+237    ``tr_chal_tdata[90]``   in   M6     253.328
+238    ``tr_chal_tdata[89]``   in   M4     253.356
+239    ``tr_chal_tdata[82]``   in   M4     253.452
+240    ``tr_eval_tdata[145]``  out  M6     253.456
+241    ``tr_chal_tdata[84]``   in   M4     253.548
+242    ``tr_chal_tdata[79]``   in   M6     253.584
+243    ``tr_chal_tdata[78]``   in   M4     253.644
+244    ``tr_chal_tdata[88]``   in   M6     253.712
+245    ``tr_chal_tdata[87]``   in   M4     253.740
+246    ``tr_chal_tdata[86]``   in   M4     253.836
+247    ``tr_chal_tdata[80]``   in   M6     253.840
+248    ``tr_chal_tdata[91]``   in   M4     253.932
+249    ``tr_chal_tdata[85]``   in   M6     253.968
+250    ``tr_chal_tdata[81]``   in   M4     254.028
+251    ``tr_chal_tdata[92]``   in   M6     254.096
+252    ``tr_chal_tdata[83]``   in   M4     254.124
+253    ``tr_eval_tdata[205]``  out  M4     254.604
+254    ``tr_eval_tdata[19]``   out  M4     254.796
+255    ``tr_eval_tdata[141]``  out  M6     254.992
+256    ``tr_eval_tdata[81]``   out  M4     255.084
+257    ``tr_eval_tdata[197]``  out  M6     255.120
+258    ``tr_eval_tdata[73]``   out  M6     255.248
+259    ``tr_eval_tdata[21]``   out  M4     255.276
+260    ``tr_eval_tdata[206]``  out  M6     255.632
+261    ``tr_eval_tdata[213]``  out  M4     255.756
+262    ``tr_eval_tdata[82]``   out  M4     257.004
+263    ``tr_eval_tdata[143]``  out  M6     257.168
+264    ``tr_eval_tdata[89]``   out  M4     257.484
+265    ``tr_eval_tdata[198]``  out  M4     257.580
+266    ``tr_eval_tdata[74]``   out  M6     257.808
+267    ``tr_eval_tdata[144]``  out  M6     258.448
+268    ``tr_eval_tdata[151]``  out  M6     258.576
+269    ``tr_eval_tdata[133]``  out  M6     258.832
+270    ``tr_eval_tdata[135]``  out  M6     259.088
+271    ``tr_eval_tdata[199]``  out  M4     259.596
+272    ``tr_eval_tdata[11]``   out  M6     259.600
+273    ``tr_eval_tdata[20]``   out  M4     259.692
+274    ``tr_eval_tdata[9]``    out  M4     259.884
+275    ``tr_eval_tdata[27]``   out  M6     260.112
+276    ``tr_eval_tdata[75]``   out  M4     260.268
+277    ``tr_eval_tdata[204]``  out  M4     261.420
+278    ``tr_eval_tdata[200]``  out  M4     261.708
+279    ``tr_eval_tdata[203]``  out  M4     261.804
+280    ``tr_eval_tdata[142]``  out  M4     262.188
+281    ``tr_eval_tdata[137]``  out  M4     262.284
+282    ``tr_eval_tdata[212]``  out  M6     262.288
+283    ``tr_eval_tdata[134]``  out  M4     262.380
+284    ``tr_eval_tdata[207]``  out  M6     262.416
+285    ``tr_chal_tdata[94]``   in   M4     262.476
+286    ``tr_eval_tdata[209]``  out  M6     262.544
+287    ``tr_eval_tdata[139]``  out  M4     262.572
+288    ``tr_chal_tdata[93]``   in   M4     262.668
+289    ``tr_chal_tdata[118]``  in   M6     262.672
+290    ``tr_chal_tdata[95]``   in   M4     262.764
+291    ``tr_eval_tdata[132]``  out  M6     262.800
+292    ``tr_eval_tdata[211]``  out  M4     262.860
+293    ``tr_chal_tdata[96]``   in   M6     262.928
+294    ``tr_eval_tdata[76]``   out  M4     262.956
+295    ``tr_chal_tdata[119]``  in   M4     263.052
+296    ``tr_chal_tdata[117]``  in   M6     263.056
+297    ``tr_eval_tdata[202]``  out  M4     263.148
+298    ``tr_eval_tdata[208]``  out  M6     263.184
+299    ``tr_chal_tdata[120]``  in   M4     263.244
+300    ``tr_chal_tdata[121]``  in   M6     263.440
+301    ``tr_eval_tdata[136]``  out  M4     263.532
+302    ``tr_chal_tdata[122]``  in   M6     263.568
+303    ``tr_eval_tdata[138]``  out  M4     263.628
+304    ``tr_chal_tdata[123]``  in   M6     263.696
+305    ``tr_eval_tdata[131]``  out  M4     263.724
+306    ``tr_chal_tdata[98]``   in   M4     263.820
+307    ``tr_eval_tdata[130]``  out  M6     263.824
+308    ``tr_chal_tdata[100]``  in   M4     263.916
+309    ``tr_chal_tdata[97]``   in   M6     263.952
+310    ``tr_eval_tdata[201]``  out  M4     264.012
+311    ``tr_chal_tdata[99]``   in   M6     264.080
+312    ``tr_chal_tdata[116]``  in   M4     264.108
+313    ``tr_chal_tdata[114]``  in   M6     264.208
+314    ``tr_chal_tdata[113]``  in   M4     264.300
+315    ``tr_chal_tdata[112]``  in   M6     264.464
+316    ``tr_chal_tdata[111]``  in   M4     264.492
+317    ``tr_chal_tdata[110]``  in   M6     264.720
+318    ``tr_eval_tdata[23]``   out  M4     264.780
+319    ``tr_chal_tdata[115]``  in   M6     264.848
+320    ``tr_chal_tdata[109]``  in   M4     264.876
+321    ``tr_eval_tdata[15]``   out  M6     264.976
+322    ``tr_eval_tdata[13]``   out  M4     265.068
+323    ``tr_eval_tdata[18]``   out  M4     265.164
+324    ``tr_chal_tdata[103]``  in   M6     265.232
+325    ``tr_eval_tdata[14]``   out  M4     265.260
+326    ``tr_eval_tdata[10]``   out  M4     265.356
+327    ``tr_chal_tdata[104]``  in   M6     265.360
+328    ``tr_eval_tdata[12]``   out  M4     265.452
+329    ``tr_chal_tdata[102]``  in   M6     265.488
+330    ``tr_eval_tdata[8]``    out  M4     265.548
+331    ``tr_chal_tdata[107]``  in   M6     265.616
+332    ``tr_eval_tdata[87]``   out  M4     265.644
+333    ``tr_chal_tdata[101]``  in   M4     265.740
+334    ``tr_eval_tdata[78]``   out  M6     265.744
+335    ``tr_eval_tdata[79]``   out  M4     265.836
+336    ``tr_chal_tdata[105]``  in   M6     265.872
+337    ``tr_eval_tdata[6]``    out  M4     265.932
+338    ``tr_eval_tdata[80]``   out  M6     266.000
+339    ``tr_chal_tdata[106]``  in   M4     266.028
+340    ``tr_eval_tdata[83]``   out  M4     266.124
+341    ``tr_chal_tdata[108]``  in   M6     266.128
+342    ``tr_eval_tdata[84]``   out  M4     266.220
+343    ``tr_eval_tdata[85]``   out  M6     266.256
+344    ``tr_eval_tdata[7]``    out  M4     266.316
+345    ``tr_eval_tdata[88]``   out  M4     266.412
+346    ``tr_eval_tdata[77]``   out  M4     266.508
+347    ``tr_chal_tdata[47]``   in   M6     269.328
+348    ``tr_chal_tdata[49]``   in   M4     269.388
+349    ``tr_chal_tdata[50]``   in   M6     269.456
+350    ``tr_chal_tdata[48]``   in   M4     269.580
+351    ``tr_chal_tdata[52]``   in   M6     269.584
+352    ``tr_chal_tdata[51]``   in   M4     269.676
+353    ``tr_chal_tdata[53]``   in   M6     269.712
+354    ``tr_chal_tdata[43]``   in   M4     269.772
+355    ``tr_chal_tdata[46]``   in   M6     269.840
+356    ``tr_chal_tdata[54]``   in   M4     269.868
+357    ``tr_chal_tdata[44]``   in   M4     269.964
+358    ``tr_chal_tdata[45]``   in   M6     269.968
+359    ``tr_chal_tdata[40]``   in   M4     270.060
+360    ``tr_chal_tdata[41]``   in   M4     270.156
+361    ``tr_chal_tdata[42]``   in   M6     270.224
+362    ``tr_chal_tdata[39]``   in   M4     270.252
+363    ``tr_chal_tdata[56]``   in   M6     270.480
+364    ``tr_chal_tdata[55]``   in   M4     270.540
+365    ``tr_chal_tdata[59]``   in   M6     270.608
+366    ``tr_chal_tdata[60]``   in   M4     270.636
+367    ``tr_chal_tdata[37]``   in   M4     270.732
+368    ``tr_chal_tdata[57]``   in   M6     270.736
+369    ``tr_chal_tdata[61]``   in   M4     270.828
+370    ``tr_chal_tdata[58]``   in   M6     270.864
+371    ``tr_chal_tdata[36]``   in   M4     270.924
+372    ``tr_chal_tdata[35]``   in   M6     270.992
+373    ``tr_chal_tdata[38]``   in   M4     271.020
+374    ``tr_chal_tdata[31]``   in   M4     271.116
+375    ``tr_chal_tdata[33]``   in   M6     271.120
+376    ``tr_chal_tdata[32]``   in   M4     271.212
+377    ``tr_chal_tdata[34]``   in   M6     271.248
 =====  ======================  ===  =====  =======
 
 10.3 South edge
@@ -2080,9 +2077,9 @@ Order  Pin                 Dir  Layer  x (um)
 197    ``in_c_tdata[62]``  in   M5     27.420
 198    ``in_c_tdata[63]``  in   M7     27.536
 199    ``in_c_tlast``      in   M5     27.660
-200    ``in_c_tvalid``     in   M7     27.792
-201    ``in_c_tready``     out  M5     27.900
-202    ``test_mode``       in   M5     32.172
+200    ``test_mode``       in   M5     28.716
+201    ``in_c_tvalid``     in   M7     29.776
+202    ``in_c_tready``     out  M5     29.916
 203    ``scan_in[128]``    in   M5     40.812
 204    ``scan_out[128]``   out  M5     41.772
 205    ``scan_in[64]``     in   M5     55.404
@@ -2309,7 +2306,7 @@ Order  Pin                 Dir  Layer  x (um)
 426    ``scan_in[40]``     in   M7     674.192
 427    ``scan_in[105]``    in   M5     674.220
 428    ``scan_in[41]``     in   M5     674.316
-429    ``scan_en``         in   M5     701.964
+429    ``scan_en``         in   M5     697.548
 430    ``scan_in[145]``    in   M5     703.548
 431    ``scan_out[145]``   out  M5     704.556
 432    ``scan_in[48]``     in   M5     713.772
@@ -2399,8 +2396,8 @@ in y.
 =====  ==============  ===  =====  =======
 Order  Pin             Dir  Layer  y (um)
 =====  ==============  ===  =====  =======
-1      ``core_clk``    in   M6     253.328
-2      ``core_rst_n``  in   M6     281.744
+1      ``core_clk``    in   M4     258.636
+2      ``core_rst_n``  in   M4     282.540
 =====  ==============  ===  =====  =======
 
 10.5 Supply pins
