@@ -17,20 +17,20 @@ scu_lane,wire_length_um,524581
 scu_top,bench_lane_cycles,6426
 scu_top,bench_lane_multipliers,2
 scu_top,bench_spread_lane_cycles,50072
-scu_top,cell_area_um2,11474
+scu_top,cell_area_um2,11742.8
 scu_top,core_area_um2,455177
 scu_top,die_area_um2,459154
 scu_top,excepted_endpoints,294
 scu_top,exceptions,40
-scu_top,hold_slack_ns,0.011594
+scu_top,hold_slack_ns,0.012012
 scu_top,lane_multiplier_cycles,12852
 scu_top,max_delays_ns,1
 scu_top,period_ns,1
-scu_top,power_mw,611.634
-scu_top,setup_slack_ns,0.014551
-scu_top,synth_cells,56153
+scu_top,power_mw,611.695
+scu_top,setup_slack_ns,0.005524
+scu_top,synth_cells,55999
 scu_top,timed_endpoints,96387
-scu_top,wire_length_um,1.23214e+06
+scu_top,wire_length_um,1.25242e+06
 scu_top_eco,bench_lane_cycles,6426
 scu_top_eco,bench_lane_multipliers,2
 scu_top_eco,bench_spread_lane_cycles,50072
