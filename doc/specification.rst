@@ -1056,6 +1056,25 @@ enable, lane input and output whose signal has no match is mended. A base
 gate is rewired in place where every load of it wants the change, and the
 patched netlist's gates are copied where not. The logic behind
 ``in_*_tvalid``, ``in_*_tlast`` and ``tr_eval_tready`` is always copied.
+
+Before anything is copied, sinks that differ only in shared signals are
+mended at those signals. The skid entries' load enables changed, but the
+base still builds each bit of an entry as a multiplexer whose select lines
+are shared by the whole entry, while synthesis of the patched RTL built the
+bits another way, so a bit's gate has no partner of the same function and
+copying would add a gate for every bit. Sinks that differ are grouped by
+the shared signals (read by at least 8 of them) that bound their base logic
+within three gates, and groups that share a signal are taken together.
+For every pattern of the random simulation, each assignment of the group's
+shared signals is tried on every sink of the group, which gives the values
+that each shared signal must take wherever only one value fits. A signal
+of the patched netlist with those values (copied from it where it has no
+match, up to four gates), or one two-input gate over two of its shared
+signals, then takes the loads of the shared signal that serve the group
+alone, buffers included. A buffer that serves mostly the group follows it,
+and its other loads go back to the old signal. The values are only
+proposed this way: every sink is then compared again, each match proved
+as above, and a sink that still differs is mended by copying.
 The count, ready and tlast registers of each stream are rebuilt as two
 copies of their logic, for valid low and for valid high, which valid picks
 at an AO22 in front of each register, because synthesis left valid six

@@ -114,9 +114,17 @@ $(ECO)/patch/edits.tcl: $(ECO)/patch/inputs.sha
 # The patch's proofs on small netlists under tests/eco_patch: a base that
 # builds the same function another way must match, and one that differs
 # from the new netlist in 1 of 65,536 input values, which the random
-# signatures do not show, must not.
+# signatures do not show, must not. Then the bank below.
 ECO_PATCH_TEST := $(PYTHON_EXE) eco/netlist_patch.py --check --lef $(CELL_LEF_FILES) --lib $(LIB_FILES) \
                   --sat "$(SAT_SOLVER)" --new tests/eco_patch/new.v
+
+# A bank of eight registers whose load condition dropped a term: the base
+# builds each bit as an AO22 on two buffered select lines, the new netlist
+# another way. The patch must give the select lines new values rather than
+# copy each bit, and the base with its edits made must match.
+ECO_PATCH_TESTS := $(BUILD)/eco_patch_tests
+ECO_BANK_TEST   := $(PYTHON_EXE) eco/netlist_patch.py --lef $(CELL_LEF_FILES) --lib $(LIB_FILES) \
+                   --sat "$(SAT_SOLVER)" --new tests/eco_patch/bank_new.v
 
 test-eco-patch:
 	@echo "== ECO logic edits: proofs of signature matches"
@@ -128,6 +136,23 @@ test-eco-patch:
 	else \
 	  echo "PASS  a base that differs in one of 65,536 cases does not match"; \
 	fi
+	@echo "== ECO logic edits: new values for a bank's shared select lines"
+	@mkdir -p $(ECO_PATCH_TESTS)
+	@if $(ECO_BANK_TEST) --check --base tests/eco_patch/bank_base.v > $(ECO_PATCH_TESTS)/bank_unpatched.log; then \
+	  echo "FAIL  the unpatched bank matches the new netlist"; exit 1; \
+	else \
+	  echo "PASS  the unpatched bank differs in $$(grep -c 'differs:' $(ECO_PATCH_TESTS)/bank_unpatched.log) sinks"; \
+	fi
+	@$(ECO_BANK_TEST) --base tests/eco_patch/bank_base.v --out $(ECO_PATCH_TESTS)/bank_edits.tcl \
+	  --applied $(ECO_PATCH_TESTS)/bank_applied.v > $(ECO_PATCH_TESTS)/bank.log \
+	  || { cat $(ECO_PATCH_TESTS)/bank.log; echo "FAIL  the bank's patch stopped"; exit 1; }
+	@grep -q 'shared signals, 1 gates added, 2 pins moved; 0 sinks differ' $(ECO_PATCH_TESTS)/bank.log \
+	  && grep -q '^netlist_patch: 1 gates copied' $(ECO_PATCH_TESTS)/bank.log \
+	  && echo "PASS  the bank's two select lines move to new signals, with one inverter and no copied bit" \
+	  || { cat $(ECO_PATCH_TESTS)/bank.log; echo "FAIL  the bank was not mended at its select lines"; exit 1; }
+	@$(ECO_BANK_TEST) --check --base $(ECO_PATCH_TESTS)/bank_applied.v > $(ECO_PATCH_TESTS)/bank_check.log \
+	  && echo "PASS  the patched bank matches the new netlist at every sink" \
+	  || { cat $(ECO_PATCH_TESTS)/bank_check.log; echo "FAIL  the patched bank differs"; exit 1; }
 
 .PHONY: test-eco-patch
 

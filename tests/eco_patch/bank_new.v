@@ -1,0 +1,52 @@
+// ---------------------------------------------------------------------------
+// bank_new.v: eight registers load in[i] when e is 1 and hold otherwise
+// ---------------------------------------------------------------------------
+module t (clk, e, v, in, out);
+  input clk;
+  input e;
+  input v;
+  input [7:0] in;
+  output [7:0] out;
+  wire en, a0, b0, d0, q0, a1, b1, d1, q1, a2, b2, d2, q2, a3, b3, d3, q3, a4, b4, d4, q4, a5, b5, d5, q5, a6, b6, d6, q6, a7, b7, d7, q7;
+  INVx1_ASAP7_75t_R ie (.A(e), .Y(en));
+  AND2x2_ASAP7_75t_R ga0 (.A(e), .B(in[0]), .Y(a0));
+  AND2x2_ASAP7_75t_R gb0 (.A(en), .B(q0), .Y(b0));
+  OR2x2_ASAP7_75t_R gd0 (.A(a0), .B(b0), .Y(d0));
+  DFFHQNx1_ASAP7_75t_R r0 (.CLK(clk), .D(d0), .QN(q0));
+  BUFx2_ASAP7_75t_R o0 (.A(q0), .Y(out[0]));
+  AND2x2_ASAP7_75t_R ga1 (.A(e), .B(in[1]), .Y(a1));
+  AND2x2_ASAP7_75t_R gb1 (.A(en), .B(q1), .Y(b1));
+  OR2x2_ASAP7_75t_R gd1 (.A(a1), .B(b1), .Y(d1));
+  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clk), .D(d1), .QN(q1));
+  BUFx2_ASAP7_75t_R o1 (.A(q1), .Y(out[1]));
+  AND2x2_ASAP7_75t_R ga2 (.A(e), .B(in[2]), .Y(a2));
+  AND2x2_ASAP7_75t_R gb2 (.A(en), .B(q2), .Y(b2));
+  OR2x2_ASAP7_75t_R gd2 (.A(a2), .B(b2), .Y(d2));
+  DFFHQNx1_ASAP7_75t_R r2 (.CLK(clk), .D(d2), .QN(q2));
+  BUFx2_ASAP7_75t_R o2 (.A(q2), .Y(out[2]));
+  AND2x2_ASAP7_75t_R ga3 (.A(e), .B(in[3]), .Y(a3));
+  AND2x2_ASAP7_75t_R gb3 (.A(en), .B(q3), .Y(b3));
+  OR2x2_ASAP7_75t_R gd3 (.A(a3), .B(b3), .Y(d3));
+  DFFHQNx1_ASAP7_75t_R r3 (.CLK(clk), .D(d3), .QN(q3));
+  BUFx2_ASAP7_75t_R o3 (.A(q3), .Y(out[3]));
+  AND2x2_ASAP7_75t_R ga4 (.A(e), .B(in[4]), .Y(a4));
+  AND2x2_ASAP7_75t_R gb4 (.A(en), .B(q4), .Y(b4));
+  OR2x2_ASAP7_75t_R gd4 (.A(a4), .B(b4), .Y(d4));
+  DFFHQNx1_ASAP7_75t_R r4 (.CLK(clk), .D(d4), .QN(q4));
+  BUFx2_ASAP7_75t_R o4 (.A(q4), .Y(out[4]));
+  AND2x2_ASAP7_75t_R ga5 (.A(e), .B(in[5]), .Y(a5));
+  AND2x2_ASAP7_75t_R gb5 (.A(en), .B(q5), .Y(b5));
+  OR2x2_ASAP7_75t_R gd5 (.A(a5), .B(b5), .Y(d5));
+  DFFHQNx1_ASAP7_75t_R r5 (.CLK(clk), .D(d5), .QN(q5));
+  BUFx2_ASAP7_75t_R o5 (.A(q5), .Y(out[5]));
+  AND2x2_ASAP7_75t_R ga6 (.A(e), .B(in[6]), .Y(a6));
+  AND2x2_ASAP7_75t_R gb6 (.A(en), .B(q6), .Y(b6));
+  OR2x2_ASAP7_75t_R gd6 (.A(a6), .B(b6), .Y(d6));
+  DFFHQNx1_ASAP7_75t_R r6 (.CLK(clk), .D(d6), .QN(q6));
+  BUFx2_ASAP7_75t_R o6 (.A(q6), .Y(out[6]));
+  AND2x2_ASAP7_75t_R ga7 (.A(e), .B(in[7]), .Y(a7));
+  AND2x2_ASAP7_75t_R gb7 (.A(en), .B(q7), .Y(b7));
+  OR2x2_ASAP7_75t_R gd7 (.A(a7), .B(b7), .Y(d7));
+  DFFHQNx1_ASAP7_75t_R r7 (.CLK(clk), .D(d7), .QN(q7));
+  BUFx2_ASAP7_75t_R o7 (.A(q7), .Y(out[7]));
+endmodule
