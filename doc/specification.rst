@@ -1339,25 +1339,25 @@ shift and targets checks pass on the same layout.
 ----------------------
 
 The top RTL was repaired after release 1.0, and the base was laid out again
-as layout L7. The stage as described in sections 12.2 to 12.5 ran on it at
-4 threads, and ``make check-eco`` measured the results given in the table
-below (setup and hold slack in ps; run record "Top RTL faults repaired,
-layout L7").
+as layout L7. The stage as described in sections 12.2 to 12.5, with the
+shared signals of section 12.5, ran on it at 4 threads, and ``make
+check-eco`` measured the results given in the table below (setup and hold
+slack in ps; run record "ECO revision on layout L7 within its cell limit").
 
 =======================================  ==================================
 Figure                                   ECO on L7
 =======================================  ==================================
 Logic                                    proved equal to the patched RTL's
                                          netlist
-Ingest inputs at 500 ps, SS              +23.8 / +37.7
-Ingest ready at 500 ps, SS               +102.7 / +259.6
-Ingest inputs and ready at FF            +207.5 / +29.4, +267.3 / +137.7
-Transcript inputs at 650 ps, SS          +16.0 / +46.9
-Transcript outputs at 650 ps, SS         +62.3 / +135.9
-Transcript inputs and outputs at FF      +162.5 / +2.3, +198.0 / +63.2
-Whole top, the stage's own timing        setup +4.1, hold +2.1
-Top cells added, removed, resized or     2,100: 1,333 added, 319 removed,
-moved                                    270 resized, 294 moved
+Ingest inputs at 500 ps, SS              +13.4 / +34.5
+Ingest ready at 500 ps, SS               +105.3 / +256.8
+Ingest inputs and ready at FF            +199.9 / +24.3, +266.8 / +137.5
+Transcript inputs at 650 ps, SS          +17.4 / +46.7
+Transcript outputs at 650 ps, SS         +60.8 / +134.7
+Transcript inputs and outputs at FF      +164.1 / +2.5, +197.1 / +62.4
+Whole top, the stage's own timing        setup +11.5, hold +1.3
+Top cells added, removed, resized or     1,804: 1,009 added, 525 removed,
+moved                                    196 resized, 148 moved
 Clock tree                               nets, wires, cells, places and
                                          sinks unchanged
 Lanes                                    unchanged in place, views and GDS
@@ -1365,9 +1365,9 @@ Scan chains                              no new flop, top chains at most
                                          638 flops
 =======================================  ==================================
 
-Every port group meets its final budget at SS and FF, but the stage breaks
-its cell limit by 100 cells. On L7 the patch copies 483 gates where it
-copied 347 on L6, because fewer base gates could be rewired in place, and
-the setup repair adds 584 buffers, most of them in the merger's logic at
-the west end, whose legalization shifts 294 base cells. The transcript
-inputs keep 2.3 ps of hold at FF, under the stage's aim of 5 ps.
+Every port group meets its final budget at SS and FF, and the stage keeps
+its cell limit. The three ``head_q`` banks of the skid entries are mended
+at their select lines (section 12.5), and 350 gates are copied. The
+``spare_q`` bits are still copied, since one of their group's
+shared signals has no source within the step's reach. The transcript
+inputs keep 2.5 ps of hold at FF, under the stage's aim of 5 ps.
