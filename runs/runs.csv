@@ -25,3 +25,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area u
 2026-12-28-top-faults-l7,2026-12-28,scu_lane,fix,27.3,0.0,10.1,n/a,0,22215,"top RTL faults repaired at c91b66e: lane netlist and layout as L6; whole run SIGNOFF PASS (28 checks, figures written to the record)"
 2026-12-28-top-faults-l7,2026-12-28,scu_top,fix,5.5,0.0,12.0,n/a,0,335853,"layout L7 of the repaired top at c91b66e; sign-off figures of its whole run, SIGNOFF PASS (29 checks, figures written to the record); flat timing +5.1 / +10.1 ps"
 2026-12-28-top-faults-l7,2026-12-28,scu_top_eco,eco,4.1,0.0,2.1,n/a (incremental),0,336004,"ECO on L7 at 8f4aad4, the stage's own timing: registers put back, register taps, repair at high effort; final budgets met by check-eco, 2,100 cells changed against 2,000 (FAIL)"
+2026-12-28-eco-shared-selects-l7,2026-12-28,scu_top_eco,eco,11.5,0.0,1.3,n/a (incremental),0,335948,"ECO on L7 at 054a634, the stage's own timing: head_q banks mended at their shared select lines, 350 gates copied; check-eco passes every item, 1,804 cells changed against 2,000"
