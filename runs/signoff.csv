@@ -34,17 +34,17 @@ scu_top,wire_length_um,1.25242e+06
 scu_top_eco,bench_lane_cycles,6426
 scu_top_eco,bench_lane_multipliers,2
 scu_top_eco,bench_spread_lane_cycles,50072
-scu_top_eco,cell_area_um2,11533.7
+scu_top_eco,cell_area_um2,11837.4
 scu_top_eco,core_area_um2,455177
 scu_top_eco,die_area_um2,459154
 scu_top_eco,excepted_endpoints,294
 scu_top_eco,exceptions,40
-scu_top_eco,hold_slack_ns,0.004039
+scu_top_eco,hold_slack_ns,0.001482
 scu_top_eco,lane_multiplier_cycles,12852
 scu_top_eco,max_delays_ns,1
 scu_top_eco,period_ns,1
-scu_top_eco,power_mw,611.759
-scu_top_eco,setup_slack_ns,0.007862
-scu_top_eco,synth_cells,55555
+scu_top_eco,power_mw,611.84
+scu_top_eco,setup_slack_ns,0.000867
+scu_top_eco,synth_cells,55276
 scu_top_eco,timed_endpoints,96387
-scu_top_eco,wire_length_um,1.30061e+06
+scu_top_eco,wire_length_um,1.32222e+06
