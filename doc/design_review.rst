@@ -139,8 +139,10 @@ yet.
        registers. Any slice goes into a region reserved at the spine's west
        end, whose spare scan flops are already on the tree and the chains and
        are counted (section 12).
-     - ECO sign-off run (planned), with its frozen table and the counts of
-       changed cells and chain lengths
+     - whole ECO sign-off runs on L6 and L7 with their frozen check (run
+       records "ECO logic proved on layout L6" and "ECO revision on layout
+       L7 signed off"); make check-eco for the counts of changed cells and
+       chain lengths
    * - DR-B1
      - With all pins on one 84 um M4 edge, upright macros along three sides
        offer about 467 um of inner edge against 840 um of pin edge, so some

@@ -36,9 +36,9 @@ port budgets. The ECO revision is a scripted stage on the routed base
 (specification, section 12). It moves the ingest pins to the south edge and
 tightens the ingest and transcript budgets to their final values, with the
 outline, the lanes, the clock tree and every other pin unchanged. On
-layout L7 the base revision gives SIGNOFF PASS. The ECO revision on L7
-meets its final budgets and its limits, but has had no whole sign-off run,
-so it is not signed off, and the README gives the status of each check.
+layout L7 both revisions give SIGNOFF PASS, and the ECO revision meets
+its final budgets and its limits. The README gives the status of each
+check.
 
 The figures of these notes were read from the final layouts L7 of the base
 revision (run record "Top RTL faults repaired, layout L7") and of the ECO

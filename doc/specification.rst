@@ -1370,4 +1370,11 @@ its cell limit. The three ``head_q`` banks of the skid entries are mended
 at their select lines (section 12.5), and 350 gates are copied. The
 ``spare_q`` bits are still copied, since one of their group's
 shared signals has no source within the step's reach. The transcript
-inputs keep 2.5 ps of hold at FF, under the stage's aim of 5 ps.
+inputs keep 2.5 ps of hold at FF, under the stage's aim of 5 ps. A whole
+sign-off run of the ECO revision on L7 (from a fresh clone at commit
+11692f9, in the modes func, shift and capture; run record "ECO revision on
+layout L7 signed off") ends SIGNOFF PASS with 30 checks. Its worst setup
+is +0.9 ps at SS, from ``in_c_tdata[3]`` into stream C's skid entry, and
+its worst hold +1.5 ps at FF, from ``tr_chal_tvalid``. Its equiv and rtl
+checks prove the ECO netlist, power reads 611.8 mW and static drop 1.07%
+(VDD) and 1.04% (VSS).
