@@ -11,9 +11,9 @@ Run record: ECO revision on layout L7 signed off
 :Commit: 11692f9, whose design, flow and ECO files are those of commit
          054a634 (run record "ECO revision on layout L7 within its cell
          limit"); base layout L7
-:Runs: ``make final-eco`` and a whole sign-off run of the ECO revision,
-       from a fresh clone with ``build`` linked to the project's build
-       folder
+:Runs: ``make final-eco``, a whole sign-off run of the ECO revision and
+       a drc draw with seed 1 on each revision, from a fresh clone with
+       ``build`` linked to the project's build folder
 
 1. Purpose
 ==========
@@ -94,10 +94,40 @@ failed bench runs (1 of 4 and 4 of 4), as they should.
 4. Not checked, and open
 ========================
 
-- DRC covers the default draw of 922 windows (20.0% of the die). Extra
-  draws on L7 are in section 5 where they were run.
+- DRC: 3,081 of the ECO layout's 4,608 windows (66.9%), 800 of them in the
+  south-west quarter, and 3,100 of the base layout's (67.3%) have not been
+  checked (section 5).
 - The margins are thin: setup +0.9 ps at the ingest inputs, hold +1.5 ps at
   the transcript's ``tr_chal_tvalid``, under the ECO stage's hold aim of
   5 ps.
 - No release was made: ``make signoff`` with ``--release`` has not run on
   the repaired RTL.
+
+5. DRC draws with seed 1
+========================
+
+After the whole run, a drc draw with seed 1 ran on each revision of L7,
+from the same clone and build, with its own out folder and 7 threads, the
+two side by side (2 h 1 min each)::
+
+    signoff run signoff/scu_top_eco.toml --only drc --seed 1 -j 7 --out build/signoff/scu_top_eco.drc-seed1
+    signoff run signoff/scu_top.toml --only drc --seed 1 -j 7 --out build/signoff/scu_top.drc-seed1
+
+Both passed, with no marker in a judged rule. The base's default draw is
+that of its whole L7 sign-off run (run record "Top RTL faults repaired,
+layout L7"). ``scripts/drc_windows.py --die 958.284 479.142 --region 0 0
+479.142 239.571`` over each revision's default and seed 1 draws counts
+(``runs/reports/2026-12-28-drc-l7-seed1.txt``):
+
+=====================================  ===================  ===================
+Draws on layout L7                     ECO revision         Base revision
+=====================================  ===================  ===================
+Default draw                           922                  922
+Seed 1, not in the default draw        605                  586
+Distinct windows of the die's 4,608    1,527 (33.1%)        1,508 (32.7%)
+South-west quarter, of its 1,152       352 (30.6%)          344 (29.9%)
+=====================================  ===================  ===================
+
+The two revisions' seed 1 draws are not the same windows. The south-west
+quarter, from the die's origin to its centre, holds the ECO revision's
+ingest pins and the repeaters and wires that the ECO adds.
