@@ -57,7 +57,8 @@ record (the figures were written, not compared) are not applicable
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS scu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The figures equal those of the run without drc on the same layout, and
+Every figure of its ``report.json`` but the rtl check's simulation time
+equals that of the run without drc on the same layout. The recorded ones
 replace the L6 figures of the ECO revision in ``runs/signoff.csv``:
 
 =======================================  ==============  ==============
