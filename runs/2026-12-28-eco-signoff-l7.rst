@@ -12,7 +12,8 @@ Run record: ECO revision on layout L7 signed off
          054a634 (run record "ECO revision on layout L7 within its cell
          limit"); base layout L7
 :Runs: ``make final-eco``, a whole sign-off run of the ECO revision and
-       a drc draw with seed 1 on each revision, from a fresh clone with
+       drc draws with seed 1 on each revision and seed 2 on the ECO
+       revision, from a fresh clone with
        ``build`` linked to the project's build folder
 
 1. Purpose
@@ -95,7 +96,7 @@ failed bench runs (1 of 4 and 4 of 4), as they should.
 4. Not checked, and open
 ========================
 
-- DRC: 3,081 of the ECO layout's 4,608 windows (66.9%), 800 of them in the
+- DRC: 2,622 of the ECO layout's 4,608 windows (56.9%), 674 of them in the
   south-west quarter, and 3,100 of the base layout's (67.3%) have not been
   checked (section 5).
 - The margins are thin: setup +0.9 ps at the ingest inputs, hold +1.5 ps at
@@ -104,29 +105,32 @@ failed bench runs (1 of 4 and 4 of 4), as they should.
 - No release was made: ``make signoff`` with ``--release`` has not run on
   the repaired RTL.
 
-5. DRC draws with seed 1
-========================
+5. Extra DRC draws
+==================
 
 After the whole run, a drc draw with seed 1 ran on each revision of L7,
 from the same clone and build, with its own out folder and 7 threads, the
-two side by side (2 h 1 min each)::
+two side by side (2 h 1 min each), and then a draw with seed 2 on the ECO
+revision alone at 12 threads (55 min)::
 
     signoff run signoff/scu_top_eco.toml --only drc --seed 1 -j 7 --out build/signoff/scu_top_eco.drc-seed1
     signoff run signoff/scu_top.toml --only drc --seed 1 -j 7 --out build/signoff/scu_top.drc-seed1
+    signoff run signoff/scu_top_eco.toml --only drc --seed 2 -j 12 --out build/signoff/scu_top_eco.drc-seed2
 
-Both passed, with no marker in a judged rule. The base's default draw is
+All three passed, with no marker in a judged rule. The base's default draw is
 that of its whole L7 sign-off run (run record "Top RTL faults repaired,
 layout L7"). ``scripts/drc_windows.py --die 958.284 479.142 --region 0 0
-479.142 239.571`` over each revision's default and seed 1 draws counts
-(``runs/reports/2026-12-28-drc-l7-seed1.txt``):
+479.142 239.571`` over each revision's default and extra draws counts
+(``runs/reports/2026-12-28-drc-l7-seeds.txt``):
 
 =====================================  ===================  ===================
 Draws on layout L7                     ECO revision         Base revision
 =====================================  ===================  ===================
 Default draw                           922                  922
 Seed 1, not in the default draw        605                  586
-Distinct windows of the die's 4,608    1,527 (33.1%)        1,508 (32.7%)
-South-west quarter, of its 1,152       352 (30.6%)          344 (29.9%)
+Seed 2, not in the draws above         459                  not run
+Distinct windows of the die's 4,608    1,986 (43.1%)        1,508 (32.7%)
+South-west quarter, of its 1,152       478 (41.5%)          344 (29.9%)
 =====================================  ===================  ===================
 
 The two revisions' seed 1 draws are not the same windows. The south-west

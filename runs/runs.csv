@@ -26,4 +26,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area u
 2026-12-28-top-faults-l7,2026-12-28,scu_top,fix,5.5,0.0,12.0,n/a,0,335853,"layout L7 of the repaired top at c91b66e; sign-off figures of its whole run, SIGNOFF PASS (29 checks, figures written to the record); flat timing +5.1 / +10.1 ps"
 2026-12-28-top-faults-l7,2026-12-28,scu_top_eco,eco,4.1,0.0,2.1,n/a (incremental),0,336004,"ECO on L7 at 8f4aad4, the stage's own timing: registers put back, register taps, repair at high effort; final budgets met by check-eco, 2,100 cells changed against 2,000 (FAIL)"
 2026-12-28-eco-shared-selects-l7,2026-12-28,scu_top_eco,eco,11.5,0.0,1.3,n/a (incremental),0,335948,"ECO on L7 at 054a634, the stage's own timing: head_q banks mended at their shared select lines, 350 gates copied; check-eco passes every item, 1,804 cells changed against 2,000"
-2026-12-28-eco-signoff-l7,2026-12-28,scu_top_eco,eco,0.9,0.0,1.5,n/a (incremental),0,335948,"the ECO layout of 054a634 on L7, rebuilt unchanged at 11692f9; whole sign-off run SIGNOFF PASS (30 checks, figures written to the record); DRC on the default draw of 922 windows; seed 1 drc draws on both revisions passed, 1,527 (ECO) and 1,508 (base) distinct windows of 4,608"
+2026-12-28-eco-signoff-l7,2026-12-28,scu_top_eco,eco,0.9,0.0,1.5,n/a (incremental),0,335948,"the ECO layout of 054a634 on L7, rebuilt unchanged at 11692f9; whole sign-off run SIGNOFF PASS (30 checks, figures written to the record); DRC on the default draw of 922 windows; drc draws with seed 1 on both revisions and seed 2 on the ECO passed, 1,986 (ECO) and 1,508 (base) distinct windows of 4,608"
